@@ -1,0 +1,194 @@
+Versaillesque-FFN interface
+===========================
+
+``vffn`` is one FFN slice of the accelerator's compute cluster. For each token it takes a
+1,024-element INT8 activation vector, streams the gate weights of every neuron, keeps the
+neurons whose gate sum exceeds a threshold, fetches the up and down rows of those survivors
+from the memory fabric, and returns a 1,024-element INT32 result vector. This note gives
+what is visible at the ports, fully enough to build a checking model from. Internal
+structure is in the specification.
+
+All ports are synchronous to the rising edge of ``clk`` except ``rst_n``. Every stream is
+AXI4-Stream: a beat transfers on a rising edge at which ``tvalid`` and ``tready`` are both
+high, and a sender keeps ``tvalid`` and its data stable until then. ``req_valid`` and
+``req_ready`` follow the same rule. The block may lower a ``tready`` at any time.
+
+Ports
+-----
+
+North edge, memory fabric (450 ps of the 1,000 ps cycle outside the block):
+
+============== === ===== ==========================================================
+port           dir width meaning
+============== === ===== ==========================================================
+``wgt_tdata``  in  256   gate weights, byte j of beat k is W_gate[32g+j][k] in group g
+``wgt_tvalid`` in  1
+``wgt_tlast``  in  1     high on beat 1,023 of each group
+``wgt_tready`` out 1
+``req_index``  out 12    neuron index of a survivor, within its token
+``req_valid``  out 1
+``req_ready``  in  1
+``row_tdata``  in  128   beat i: [63:0] up bytes 8i to 8i+7, [127:64] down bytes 8i to 8i+7
+``row_tvalid`` in  1
+``row_tlast``  in  1     high on beat 127 of each row packet
+``row_tready`` out 1
+============== === ===== ==========================================================
+
+East edge, vector unit (380 ps outside the block):
+
+============== === ===== ==========================================================
+port           dir width meaning
+============== === ===== ==========================================================
+``act_tdata``  in  64    activation bytes 8w to 8w+7, or a configuration beat
+``act_tuser``  in  1     high marks a configuration beat
+``act_tvalid`` in  1
+``act_tlast``  in  1     high on beat 127 of each activation packet
+``act_tready`` out 1
+``res_tdata``  out 64    [31:0] result 2i, [63:32] result 2i+1, on beat i
+``res_tuser``  out 1     high on every beat of a flagged token
+``res_tvalid`` out 1
+``res_tlast``  out 1     high on beat 511 of each token
+``res_tready`` in  1
+============== === ===== ==========================================================
+
+South edge, west end:
+
+================= === ===== =======================================================
+port              dir width meaning
+================= === ===== =======================================================
+``clk``           in  1     compute clock, 1.0 GHz in functional mode
+``rst_n``         in  1     reset, active low, asynchronous to ``clk``
+``scan_en``       in  1     scan shift enable, 0 in functional mode
+``test_mode``     in  1     1 in scan test, 0 in functional mode
+``scan_in``       in  16    scan chain inputs
+``scan_out``      out 16    scan chain outputs, 0 in the RTL
+================= === ===== =======================================================
+
+Byte b of a data word is bits [8b+7:8b]. All activations, weights and row elements are
+two's complement INT8, results are two's complement INT32.
+
+Configuration
+-------------
+
+A beat with ``act_tuser`` high is a configuration beat. It is never part of an activation
+packet, whatever the framing state, and its ``act_tlast`` is ignored. It replaces the
+pending configuration:
+
+=========== ========== ================================================================
+bits        field      meaning
+=========== ========== ================================================================
+[30:0]      threshold  survivor threshold, non-negative; bit 31 is reserved and ignored
+[36:32]     gate_shift requantization shift of the gate sum, 0 to 31
+[44:40]     up_shift   requantization shift of the up sum, 0 to 31
+[52:48]     hid_shift  requantization shift of the gate and up product, 0 to 31
+[62:56]     groups     neuron count divided by 32, minus one (32 to 4,096 neurons)
+=========== ========== ================================================================
+
+All other bits are reserved and ignored. After reset the pending configuration is a
+threshold of 0, all shifts 0 and 1,024 neurons.
+
+A token takes the pending configuration as it stands when the first beat of its activation
+packet is accepted, and keeps that set for all of its work. A configuration beat accepted
+after that first beat applies to later tokens only, including one that arrives in the
+middle of an activation packet.
+
+Token computation
+-----------------
+
+A token is one activation packet of 128 beats, x[0] to x[1023]. With the token's
+configuration, N = 32 x (groups + 1) neurons, and n from 0 to N-1:
+
+- gate[n] = sum over k of W_gate[n][k] x x[k], in 32 bits. W_gate comes from the weight
+  stream: group g is one packet of 1,024 beats for neurons 32g to 32g+31.
+- Neuron n survives when gate[n] > threshold (signed, strictly greater).
+- For each survivor, g8 = rq(gate[n], gate_shift).
+- The block requests row n. The returned packet gives up[k] and down[k] for k from 0 to
+  1,023. u8 = rq(sum over k of up[k] x x[k], up_shift), and h8 = rq(g8 x u8, hid_shift).
+- y[i] = sum over survivors of h8 x down[i], for i from 0 to 1,023, in 32 bits. A token
+  without survivors gives y = 0.
+
+rq(v, s) is an arithmetic right shift of v by s bits, rounded to the nearest integer with
+ties to even, then saturated to the range -128 to 127. With s = 0 it only saturates. Sums
+wrap at 32 bits, but no legal input reaches the wrap: gate and up sums stay within 2^24 and
+results within 2^26.
+
+Tokens are processed and their results returned in the order of their activation packets.
+The weight stream carries the groups of each token in order, token after token, with no
+gap or marker between tokens. The result of a token is 512 beats, beat i carrying y[2i]
+and y[2i+1], with ``res_tlast`` on beat 511.
+
+Row requests
+------------
+
+Survivors are requested in ascending neuron index within a token, and tokens in order.
+``req_index`` is the neuron index within its token. The fabric returns one row packet of 128
+beats for each request, in request order, with ``row_tlast`` on beat 127. A request is
+outstanding from its handshake until the block has consumed its row. The block never has
+more than four requests outstanding. It reaches full rate with a fabric latency, from the
+request handshake to the first row beat, of up to 200 cycles when the fabric does not
+stall the row stream.
+
+With a free slot and an empty survivor queue, ``req_valid`` rises at most 8 cycles after
+the handshake of the last weight beat of a group that has a survivor.
+
+Framing
+-------
+
+Every input stream is framed by its last flag against a fixed packet length L (128 for
+activations, 1,024 for a weight group, 128 for a row). The outcomes are the same on all
+three streams:
+
+=================================================== =====================================
+input                                               outcome
+=================================================== =====================================
+last flag on beat L-1                               normal packet
+last flag on beat i < L-1                           beats i+1 to L-1 are taken as zero,
+                                                    the token is flagged
+beat L-1 without the last flag                      the packet is complete and its token
+                                                    is flagged, later beats are discarded
+                                                    up to and including the next last flag
+L beats discarded in a row                          those L beats stand for the next
+                                                    packet, all zero, and its token is
+                                                    flagged; discarding goes on after it
+                                                    unless its last beat had the flag
+=================================================== =====================================
+
+A flagged token is computed with the zero data stated above and returned with
+``res_tuser`` high on all 512 beats. A token is flagged when its activation packet, any of
+its weight groups or any of its survivors' rows is malformed. Row beats that arrive with no
+request outstanding are discarded and flag nothing. These rules keep a single framing error
+from shifting any later packet. Two errors close together (a missing last flag followed by
+a short packet) can lose one row packet, after which the block waits for a row that the
+fabric will not send.
+
+Reset
+-----
+
+``rst_n`` is synchronized to ``clk`` in two stages, so its assertion and release are seen
+on clock edges. Number the rising edges after ``rst_n`` falls from 1.
+
+- Transfers may complete on edges 1 to 3. The reset discards them with all other work.
+- From edge 3 on, every ``tready``, ``req_valid`` and ``res_tvalid`` is low, so no transfer
+  completes from edge 4 until the reset ends.
+- The minimum length of a reset is 16 cycles of ``clk`` with the clock running.
+- After ``rst_n`` rises, ready and valid outputs stay low for at least 2 cycles. A sender
+  may present data from the first cycle; it is accepted once the matching ready is high.
+
+A reset discards every token in flight, every queued survivor and the pending
+configuration, which returns to its reset value. Results of a token cut by the reset are
+not completed: the result stream may end without ``res_tlast``, and the vector unit must
+take the reset too. The fabric's return path is reset with the block, so no row is
+delivered after a reset for a request made before it. The first token after a reset
+computes from zero, without any earlier result.
+
+With ``test_mode`` high the synchronizer is bypassed and ``rst_n`` acts directly as the
+internal reset.
+
+Throughput
+----------
+
+The gate side takes one weight beat per cycle, so a group of 32 neurons takes 1,024 cycles.
+Each survivor takes 128 cycles in the up engine and 128 in the down engine, so up to 8
+survivors in every group are sustained. Draining a token's result takes 512 beats, one
+accumulator word every 4 cycles. Measured over tokens of 1,024 neurons at the sustained
+density, with no backpressure, the spacing of results is at most 1,040 cycles per group.

@@ -1,0 +1,214 @@
+Versaillesque-FFN specification
+===============================
+
+``vffn`` is the gated sparse feed-forward unit of an edge LLM accelerator, built as an
+ASAP7 hard macro that closes at 1.0 GHz. The accelerator has four of them, one for each FFN
+slice of its compute cluster. For every token the block computes the gate projection
+densely, keeps the neurons whose gate sum exceeds a programmable non-negative threshold,
+fetches the up and down rows of those survivors only, and accumulates the down rows,
+scaled by the hidden value, into a 1,024-element INT32 result. The behaviour at the ports
+is in the interface note, which this document does not repeat.
+
+The block is implemented flat as one level, ``vffn``, with ten SRAM macros and about
+50,000 cells.
+
+Units and data flow
+-------------------
+
+=================== ==================================================================
+unit                function
+=================== ==================================================================
+``act_ingress``     parses the activation stream, holds the pending configuration,
+                    frames packets, writes the gate copy
+``token_ctrl``      token sequence on the gate side, gate-copy read and broadcast
+                    root, up-copy refresh, region clock enables of the gate side
+``gate_engine``     weight stream framing and the 32 ``gate_lane`` instances
+``gate_lane``       INT8 x INT8 product and INT32 accumulator, snapshot at group end
+``survivor_select`` threshold compare, priority encoder, gate requantization, queue of
+                    32 survivors
+``row_request``     issues queue heads on ``req_`` while one of four row slots is free,
+                    passes survivor descriptors to the sparse side
+``row_buffer``      row stream framing, slot writes into the up and down buffers,
+                    engine reads
+``up_engine``       ``SPARSE_LANES`` MACs over the up row and the up copy, then the
+                    hidden value
+``down_engine``     ``SPARSE_LANES`` products of the hidden value and the down row,
+                    read-modify-write into the output accumulators
+``result_egress``   drains the output accumulators onto ``res_``
+``requant``         shift, round half to even, saturate to INT8, in two stages
+=================== ==================================================================
+
+``SPARSE_LANES`` is 8. At 8 lanes a survivor takes 128 cycles in each sparse engine, so 8
+survivors in each 1,024-cycle group (25%) are sustained. At 4 lanes the sustained density
+would be 12.5%, and the 10% density run would do 80% of the full-load sparse work, so the
+partial-load power target could not be met even with perfect gating. The parameter is
+therefore fixed at 8 and not chosen by cell count.
+
+Gate side
+---------
+
+The activation copy for the gate engine (``u_act_gate``) holds the current token. The
+gate engine reads one word every 8 cycles and broadcasts one byte a cycle through a root
+register and eight leaf registers, one per four lanes. The leaf registers are replicas and
+carry a keep attribute so that synthesis does not merge them. The read runs ahead of the
+weight stream by the depth of this pipeline.
+
+Each lane has a weight input register, a product register and an accumulator. The
+accumulator loads the first product of a group and adds every later one. In the cycle
+after the last accumulation of a group the lane copies the accumulator into its snapshot,
+so the accumulator is free for the next group at once.
+
+``survivor_select`` compares the 32 snapshots with the token's threshold, registers the
+32-bit mask and picks one survivor a cycle by a priority encoder, lowest index first. Each
+survivor's snapshot goes through one shared ``requant`` into the queue. The first survivor
+can pass an empty queue straight to ``row_request``. From the last gate accumulation to
+``req_valid`` is at most six cycles while the queue is empty and a slot is free; the bench
+sees this as at most 8 cycles from the handshake of the group's last weight beat, because
+the weight and product registers come first.
+
+Above the sustained density the queue fills. The gate engine then holds ``wgt_tready`` low
+before the last accumulation of a group while the previous group's mask has not fully
+entered the queue, so a snapshot is never overwritten before its survivors are queued.
+
+Token sequence and configuration
+--------------------------------
+
+The ingress captures the pending configuration with the first beat of each activation
+packet and passes it, with the token's framing flag, into a token FIFO. The gate side
+loads threshold, gate shift and neuron count from that FIFO when the gate engine starts
+the token. Every survivor and the token's end marker carry the up and hidden shifts, so
+the sparse side always uses the token's own set, whatever configuration beats came later.
+
+The next token's activation is written into the gate copy behind the gate engine's read
+pointer during the last group, so the gate engine starts the next token without a gap. A
+gate-copy word is written only after both the gate engine's read and the up-copy refresh
+have passed it; ``act_tready`` is held low otherwise.
+
+The up copy (``u_act_up``) is refreshed from the gate copy in cycles that the gate engine
+leaves free, once the up engine has finished the previous token. For long tokens this
+costs nothing. For a token of one or two groups the refresh and the drain hold the gate
+engine, and the rate falls below one group per 1,024 cycles.
+
+Interface between the gate and sparse sides
+-------------------------------------------
+
+The two sides meet at three points, all registered on the sending side.
+
+Survivor descriptors (``row_request`` to the sparse side, valid/ready):
+
+=================== ===== ===========================================================
+signal              width meaning
+=================== ===== ===========================================================
+``desc_valid``      1     a descriptor is offered
+``desc_ready``      1     the sparse side can take it
+``desc_end``        1     1 for a token's end marker, 0 for a survivor
+``desc_gate``       8     requantized gate value g8 of a survivor
+``desc_up_shift``   5     the token's up shift
+``desc_hid_shift``  5     the token's hidden shift
+``desc_flag``       1     on an end marker: the token was flagged on the gate side
+=================== ===== ===========================================================
+
+A survivor descriptor is transferred in the cycle of its request handshake on ``req_``, so
+the sparse side knows every request before its first row beat can arrive. ``req_valid`` is
+raised only while ``desc_ready`` is high. Only transfers lower ``desc_ready``, so it stays
+high until the request completes. Each token sends its survivors in request order, then
+exactly one end marker, also when it has no survivor.
+
+Slot credits: ``row_request`` starts with four credits and spends one on each request. The
+sparse side pulses ``slot_free`` for one cycle when a survivor's down pass has ended, and
+the credit returns.
+
+Up-copy refresh: the sparse side owns ``u_act_up``. It raises ``upcopy_free`` when the up
+engine has passed the end marker of its token. ``token_ctrl`` then writes the 128 words of
+the next token through ``upcopy_write``, ``upcopy_addr`` and ``upcopy_data``, and pulses
+``upcopy_done`` after the last one. The sparse side lowers ``upcopy_free`` on that pulse
+and starts the token. The up engine never reads the up copy while ``upcopy_free`` is high.
+
+Sparse side
+-----------
+
+A row slot holds one up row and one down row of 128 words each. Word i of a row goes to
+buffer i mod 2 at address 64 x slot + i / 2, so each pair (``u_up_buf0`` and ``u_up_buf1``,
+``u_dn_buf0`` and ``u_dn_buf1``) takes one write per beat and one engine read per cycle
+with reads and writes in opposite phases. A one-word skid register settles the phase when
+a write first meets a read. The up pass of a slot may start as soon as its first words are
+written and follows the write pointer.
+
+The up engine multiplies ``SPARSE_LANES`` up bytes by the matching activation bytes each
+cycle, sums them in a registered adder tree and accumulates 128 words into the up sum.
+Then u8 = rq(up sum, up shift) and h8 = rq(g8 x u8, hidden shift). The hidden value goes
+to the down engine with the slot number.
+
+The down engine reads one down word a cycle, forms ``SPARSE_LANES`` products h8 x d and
+adds them into the output accumulators by read-modify-write. Word w of accumulator m
+(``u_out_acc0`` to ``u_out_acc3``) holds y[8w+2m] in bits [31:0] and y[8w+2m+1] in bits
+[63:32], so down word w touches word w of all four. A pass touches each word once and two
+passes are 128 cycles apart, so the read-modify-write pipeline needs no forwarding while it
+is shorter than 128 cycles. The first down pass of each token writes h8 x d without
+reading, so the accumulators need no clearing after a drain, a reset or power-up, and a
+token with no survivor drains zeros without reading.
+
+The drain starts after the token's last down pass. It reads word w of all four
+accumulators and sends them as four result beats. The next token's first down pass writes
+word w only after the drain has read it.
+
+Memories
+--------
+
+=============================== ===================== ============ ===================
+instance                        macro                 size (um)    wrapper
+=============================== ===================== ============ ===================
+``u_act_gate``                  fakeram7_128x64       16.72x21.60  ``sram_1rw_128x64``
+``u_act_up``                    fakeram7_128x64       16.72x21.60  ``sram_1rw_128x64``
+``u_up_buf0``, ``u_up_buf1``    fakeram_256x64        16.72x42.00  ``sram_1rw_256x64``
+``u_dn_buf0``, ``u_dn_buf1``    fakeram_256x64        16.72x42.00  ``sram_1rw_256x64``
+``u_out_acc0`` to ``u_out_acc3`` fakeregfile_128x64   8.36x33.60   ``rf_2p_128x64``
+=============================== ===================== ============ ===================
+
+Each wrapper gates every macro clock pin with its own clock gate, enabled only in a cycle
+with an access, because the macro Liberty charges about 2.7 pJ for each clock edge. Each
+wrapper registers the read data, so data is valid two cycles after the access. The
+register file's read and write clock pins are on ``clk`` and the write mask is tied high.
+The project writes its own simulation models of all three macros.
+
+Clocks and clock gating
+-----------------------
+
+There is one clock, ``clk``, entering at the south-west corner. Region clock gates (gate
+engine, select and request, sparse engines, streams and drain) stand near the root, with
+enables registered beside them and computed one cycle ahead. Below them are lane and
+register-group gates and one gate per macro clock pin. Every gate is a ``clock_gate``
+wrapper around the kit's ICG with its test enable on ``scan_en``. At least 90% of the flops
+sit behind a gate.
+
+Reset
+-----
+
+``reset_sync`` samples ``rst_n`` in two stages, so both assertion and release happen on
+clock edges. Its output ``port_clear`` clears every handshake output register on the next
+edge, and ``rst``, registered one cycle later, is the synchronous internal reset. No
+handshake output therefore changes between clock edges, and no port accepts a transfer once
+the logic behind it is in reset. Units may register ``rst`` again on the way to distant
+flops. The internal reset is ORed into the enable of every clock gate in front of reset
+flops, so they see clock edges during reset.
+
+The minimum reset length is 16 cycles. It covers the two synchronizer stages, the port
+clear, the internal reset register, up to two further reset stages in the units, the
+enable registers of the clock gates and their latches, with margin. Only control state
+is reset. Data registers, the activation copies, the row buffers and the output
+accumulators are not, which the first-pass write rule makes safe. In ``test_mode`` the
+synchronizer is bypassed and ``rst_n`` drives the internal reset directly.
+
+Modes and test
+--------------
+
+=========== ======== ================================ ==========================
+mode        period   case analysis                    use
+=========== ======== ================================ ==========================
+``func``    1.0 ns   ``scan_en`` 0, ``test_mode`` 0  normal operation
+``shift``   5.0 ns   ``scan_en`` 1, ``test_mode`` 1  scan shift
+=========== ======== ================================ ==========================
+
+The block has full scan in 16 chains, balanced by length and stitched by location after
+global placement. The scan ports are in the RTL, with ``scan_out`` tied low until
+stitching. No chain ends on the first stage of the reset synchronizer.
