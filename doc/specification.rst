@@ -212,3 +212,46 @@ mode        period   case analysis                    use
 The block has full scan in 16 chains, balanced by length and stitched by location after
 global placement. The scan ports are in the RTL, with ``scan_out`` tied low until
 stitching. No chain ends on the first stage of the reset synchronizer.
+
+Throughput
+----------
+
+The gate engine takes one weight beat a cycle, so a group of 32 neurons takes 1,024 cycles
+whatever the density. Each survivor takes 128 cycles in the up engine and 128 in the down
+engine, and the engines overlap, so 8 survivors a group keep the sparse path busy in every
+cycle. The derivation of the remaining costs:
+
+- A row slot is taken at the request and freed when the down pass ends. With the up pass
+  following the row's arrival, a slot lives for the fetch latency plus about 260 cycles.
+  At full rate a survivor starts every 128 cycles, so four slots cover a slot life of 512
+  cycles, and the full rate holds for a fetch latency of up to about 250 cycles. The
+  interface note guarantees 200 cycles.
+- The output accumulators hold one token. The drain reads one word of all four
+  accumulators every 4 cycles, because the 64-bit result port takes one beat a cycle, so
+  128 words take 512 cycles. The next token's first down pass writes word w only after
+  the drain has read it, and it writes one word a cycle, so it can start at the earliest
+  384 cycles after the drain starts. When the drain starts behind the write pointer of the
+  last pass, the down engine waits about 256 cycles at each token boundary, otherwise up
+  to about 384.
+- At 25% density the down engine is busy in every other cycle of the token, so this wait
+  is lost. A token of 1,024 neurons (32 groups) therefore takes 32 x 1,024 + 256 to 384
+  cycles, or 1,032 to 1,036 cycles a group. The limit on the bench's figure is 1,040.
+  Longer tokens lose less per group.
+- The up-copy refresh of 128 words runs in the cycles that the gate engine leaves free
+  (it reads the gate copy once every 8 cycles), so it takes about 150 cycles and falls
+  inside the drain wait.
+
+The bench's ``workload`` run prints ``FIGURE cycles_per_group N``: the cycles between the
+last result beat of the second token and that of the last token, divided by the groups of
+the tokens in between. This is the steady-state spacing of tokens, so start-up and the
+final drain do not dilute it, and two lost cycles per survivor would show as 16 cycles a
+group.
+
+Verification
+------------
+
+The reference model (``vffn_model_pkg``) is written from the interface note and this
+specification, and the self-checking testbench (``vffn_tb``) from the same documents,
+independently of the RTL. The bench compares every result beat and flag with the model,
+checks request order, the limit of four outstanding requests, the AXI stability rules on
+the block's outputs and the request-latency rule, and ends with ``BENCH PASS``.

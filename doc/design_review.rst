@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by working concrete cases through it:
+ordinary operation, limits, errors and mode changes, and the area, timing and power
+budgets. Each finding below has a failing case that could be shown on paper. The fix is in
+the specification, and the last column names the bench run (``+test=NAME``) or flow run
+that covers it. A second reading of the plan later found five more cases (R2-1 to R2-5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - After reset, a token with one survivor reads power-up contents R of the output
+       accumulators and returns R + h8 x d; a token without survivors returns R.
+     - serious
+     - The first down pass of each token writes without reading, and a token without
+       survivors drains zeros without reading.
+     - ``reset`` (first tokens after reset, one with one survivor and one with none),
+       gate-level runs from random starts
+   * - DR-2
+     - With valid and ready high as reset acts, the edge that resets the logic also
+       completes a handshake, and the beat is lost without trace.
+     - serious
+     - Reset assertion is synchronized too. Handshake outputs are cleared on the edge
+       after the synchronizer, one cycle before the internal reset (see R2-3).
+     - ``reset`` (no handshake from the fourth edge after ``rst_n`` falls)
+   * - DR-3
+     - A clock gate whose enable register resets to 0 passes no edge during reset, so the
+       flops behind it keep random state.
+     - serious
+     - The internal reset is ORed into the enable of every gate in front of reset flops,
+       and the minimum reset length counts the enable register and the gate latch.
+     - ``reset`` at the minimum length from a random start, four-state run after reset
+   * - DR-4
+     - A configuration beat between tokens A and B took effect when the gate engine
+       started B, while A's last survivors were still in the sparse engines, which then
+       used B's shifts.
+     - serious
+     - Each token carries its own configuration through the pipeline (see R2-1).
+     - ``config_change``
+   * - DR-5
+     - With tokens of 32 or 64 neurons, the next activation overwrote the gate copy before
+       the up copy had taken it, so up sums mixed two tokens.
+     - serious
+     - A gate-copy word is written only after both the gate read and the up-copy refresh
+       have passed it.
+     - ``short_tokens``
+   * - DR-6
+     - The drain wait at each token boundary costs the down engine about 380 cycles, and
+       the first throughput figure could not see a design with two idle cycles per
+       survivor.
+     - serious
+     - The drain cost is derived in the specification and the figure is the steady-state
+       token spacing over at least four tokens, at most 1,040 cycles per group.
+     - ``workload`` (``FIGURE cycles_per_group``)
+   * - DR-7
+     - Sign-off adds the stated macro power to each macro's own Liberty power, so a grid
+       sized for the stated figures alone meets about 7.5 mW at each output accumulator.
+     - serious
+     - The grid is sized for the sum, with the output-accumulator cluster as the worst
+       case.
+     - sign-off ``ir`` on the routed layout
+   * - DR-8
+     - Above the sustained density the queue fills, and the next group's snapshot
+       overwrote survivors not yet queued.
+     - serious
+     - The gate engine stalls before a group's last accumulation while the previous mask
+       has not fully entered the queue.
+     - ``all_survive``
+   * - DR-9
+     - A row packet one beat short, framed by position, shifts every later row by one
+       beat.
+     - serious
+     - Every input stream is framed by its last flag, short packets are padded with
+       zeros, and the token is flagged (see R2-2).
+     - ``malformed``
+   * - DR-10
+     - Counting macro power in the idle ratio lets about 4 mW more through.
+     - minor
+     - Both power ratios are taken on standard-cell power, with totals beside them.
+     - power script on the routed layout
+   * - DR-11
+     - Lanes 0 to 15 drawn across the full width put lane 16 about 40 um from its weight
+       pins.
+     - minor
+     - Sixteen columns of two lanes, column c under the pins of lanes 2c and 2c+1.
+     - placement picture, floorplan check
+   * - DR-12
+     - An 8 um channel with 2 um row halos on both sides leaves about 168 um2 for about
+       150 um2 of channel flops and hold buffers.
+     - minor
+     - Channels of about 12 um without halos on the channel side.
+     - placement density and global-route congestion at the channels
+   * - DR-13
+     - Gate and up sums stay within 2^24 and results within 2^26, so no legal input
+       reaches the 32-bit wrap.
+     - minor
+     - Stated in the interface note. No test claims to cover the wrap.
+     - none
+   * - R2-1
+     - Configuration A, token T0, configuration B, token T1: B replaced the pending set
+       during T0's first group, and T0's survivors later loaded B's up shift in the sparse
+       engines. With late weights B also replaced T0's threshold.
+     - serious
+     - The whole configuration is captured with the first beat of each activation packet
+       and travels with the token. A configuration beat inside a packet applies to later
+       tokens only.
+     - ``config_change``
+   * - R2-2
+     - A row packet with its last flag missing, followed by a good packet: dropping beats
+       up to the next last flag discarded the whole second packet, so its slot never
+       filled and the unit hung.
+     - serious
+     - Discarded beats are counted, and a full packet length of them stands for the next
+       packet, zero-filled and flagged. The same rule holds on all three input streams.
+     - ``malformed``
+   * - R2-3
+     - The asynchronous AND on the handshake outputs dropped ``act_tready`` at any time,
+       possibly inside the setup window of a running neighbour, and ``res_tvalid`` was not
+       in the gated list.
+     - serious
+     - Reset assertion is synchronized in two stages. Every handshake output, including
+       ``res_tvalid``, is cleared on a clock edge, and the internal reset follows one cycle
+       later. There is no asynchronous path from ``rst_n`` to an output.
+     - ``reset``
+   * - R2-4
+     - At 4 sparse lanes the full load is 12.5% density, so the 10% run does 80% of the
+       full-load sparse work and the partial-load ratio exceeds 80% for any gate-side
+       power.
+     - serious
+     - ``SPARSE_LANES`` is fixed at 8, where the ratio can meet 80% if the sparse path
+       takes at least a third of full-load standard-cell power.
+     - power script (10% density against full load), synthesis breakdown by unit
+   * - R2-5
+     - The row-buffer channels are about 12 um wide and bounded by macros for 42 um, so by
+       the platform's tap rule none of their rows gets a well tap.
+     - serious
+     - The floorplan places a tap column in each channel before placement and fails on
+       any usable row segment without a tap in reach.
+     - floorplan script's tap check, sign-off ``placement``
