@@ -148,9 +148,23 @@ is shorter than 128 cycles. The first down pass of each token writes h8 x d with
 reading, so the accumulators need no clearing after a drain, a reset or power-up, and a
 token with no survivor drains zeros without reading.
 
-The drain starts after the token's last down pass. It reads word w of all four
-accumulators and sends them as four result beats. The next token's first down pass writes
-word w only after the drain has read it.
+The drain starts once the writes of the token's last down pass are done. It reads word w
+of all four accumulators and sends them as four result beats. The next token's first down
+pass, which only writes, trails the drain's read pointer, so it writes word w only after
+the drain has read it. Later passes of that token wait until the drain has taken its last
+word. Drain reads use the down engine's accumulator read port in cycles without a pass
+read.
+
+``slot_free`` pulses in the cycle after a pass's last down-buffer read, a few cycles before
+that pass's last accumulator write, because only the buffer slot is freed.
+
+Row framing in the row buffer follows the interface note with these details. A short row
+is recorded as its length, and the engines read the words past it as zero instead of the
+buffer writing zeros, so the up pass of a short row ends at its length. Beats that arrive
+with no request outstanding are dropped one by one and do not advance the framing, and a
+run of 128 discarded beats becomes a zero row only while a request is outstanding. After a
+packet that ends on an even beat, ``row_tready`` drops for one cycle so that buffer writes
+and engine reads stay in opposite phases; full packets never need this.
 
 Memories
 --------

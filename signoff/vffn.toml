@@ -1,10 +1,14 @@
 include = "signoff/vffn.limits.toml"
 design = "design.json"
 
+[vars]
+synth = "build/synth"
+final = "build/final"
+
 [files]
-synth = "build/synth/vffn.v"
-def = "build/final/vffn.def"
-gds = "build/final/vffn.gds"
+synth = "$synth/vffn.v"
+def = "$final/vffn.def"
+gds = "$final/vffn.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,170 @@
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC ?= constraints/func.sdc
+FLOW_BUILD ?= build
+PLACE_DENSITY ?= 0.6
+CELL_AREA ?=
+
+FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
+SCAN_DIR = $(FLOW_BUILD)/scan
+PDN_DIR = $(FLOW_BUILD)/pdn
+PLACE_DIR = $(FLOW_BUILD)/place
+
+PLACE_NETLIST = $(PLACE_DIR)/vffn.v
+PLACE_DEF = $(PLACE_DIR)/vffn.def
+FLOW_SETUP = flow/setup.tcl
+
+export PLATFORM_DIR THREADS
+
+.PHONY: floorplan pdn place check-floorplan picture
+
+floorplan: $(FLOORPLAN_DIR)/vffn.odb
+pdn: $(PDN_DIR)/vffn.odb
+place: $(PLACE_DIR)/vffn.odb
+
+# $(1) script, $(2) log, $(3) inputs and outputs as environment variables
+define run_stage
+@mkdir -p $(dir $(2))
+@echo "$(1) into $(dir $(2))"
+@$(3) $(PNR) $(1) > $(2) 2>&1 || { tail -20 $(2); echo "$(1) failed, see $(2)"; exit 1; }
+endef
+
+# FLOORPLAN
+$(FLOORPLAN_DIR)/vffn.odb: $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_SETUP)
+	$(call run_stage,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log,\
+	  NETLIST=$(FLOW_NETLIST) CELL_AREA=$(CELL_AREA) OUTPUT=$(FLOORPLAN_DIR)/vffn)
+	@grep '^OUTLINE' $(FLOORPLAN_DIR)/floorplan.log
+
+# SCAN SWAP
+$(SCAN_DIR)/swapped.odb: $(FLOORPLAN_DIR)/vffn.odb flow/scan_swap.tcl $(FLOW_SETUP)
+	$(call run_stage,flow/scan_swap.tcl,$(SCAN_DIR)/scan_swap.log,\
+	  INPUT_DB=$< OUTPUT=$(SCAN_DIR)/swapped)
+
+# POWER GRID
+$(PDN_DIR)/vffn.odb: $(SCAN_DIR)/swapped.odb flow/pdn.tcl $(FLOW_SETUP)
+	$(call run_stage,flow/pdn.tcl,$(PDN_DIR)/pdn.log,\
+	  INPUT_DB=$< OUTPUT=$(PDN_DIR)/vffn)
+
+# SCAN STITCH
+$(SCAN_DIR)/stitched.odb: $(PDN_DIR)/vffn.odb flow/scan_stitch.tcl $(FLOW_SETUP)
+	$(call run_stage,flow/scan_stitch.tcl,$(SCAN_DIR)/scan_stitch.log,\
+	  INPUT_DB=$< OUTPUT=$(SCAN_DIR)/stitched PLACE_DENSITY=$(PLACE_DENSITY))
+	@grep '^SCAN' $(SCAN_DIR)/scan_stitch.log
+
+# PLACEMENT
+$(PLACE_DIR)/vffn.odb: $(SCAN_DIR)/stitched.odb flow/place.tcl $(FLOW_SDC) $(FLOW_SETUP)
+	$(call run_stage,flow/place.tcl,$(PLACE_DIR)/place.log,\
+	  INPUT_DB=$< OUTPUT=$(PLACE_DIR)/vffn SDC=$(FLOW_SDC) REPORTS=$(PLACE_DIR)/reports \
+	  PLACE_DENSITY=$(PLACE_DENSITY))
+	@cat $(PLACE_DIR)/reports/place.rpt
+
+$(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DIR)/vffn.odb
+
+# FLOORPLAN CHECK
+check-floorplan: $(PLACE_DIR)/vffn.odb
+	python3 flow/check_floorplan.py --platform $(PLATFORM_DIR) \
+	  --floorplan $(FLOORPLAN_DIR)/vffn.def --placed $(PLACE_DEF) \
+	  --chains $(SCAN_DIR)/stitched.chains.rpt $(if $(CELL_AREA),--cell-area $(CELL_AREA))
+
+# PICTURE
+picture: $(PLACE_DIR)/vffn.png
+
+$(PLACE_DIR)/vffn.png: $(PLACE_DIR)/vffn.odb flow/picture.tcl
+	PICTURE_DEF=$(abspath $(PLACE_DEF)) PICTURE=$(abspath $@) PICTURE_RESOLUTION=0.1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+
+CTS_DIR = $(FLOW_BUILD)/cts
+ROUTE_DIR = $(FLOW_BUILD)/route
+FINAL_DIR = $(FLOW_BUILD)/final
+FLOW_CORNERS = flow/corners.tcl
+TIMING_SDC = $(FLOW_SDC) constraints/vffn.sdc
+FINAL_DEF = $(FINAL_DIR)/vffn.def
+FINAL_GDS = $(FINAL_DIR)/vffn.gds
+
+.PHONY: cts route eco final gds clock-report metrics ir-estimate
+
+cts: $(CTS_DIR)/vffn.odb
+route: $(ROUTE_DIR)/vffn.odb
+eco: $(ROUTE_DIR)/eco.odb
+final: $(FINAL_DIR)/vffn.odb
+gds: $(FINAL_GDS)
+
+# CLOCK TREE
+$(eval $(call content_stamp,$(CTS_DIR)/inputs.sha,\
+  $(PLACE_DIR)/vffn.odb flow/cts.tcl $(FLOW_CORNERS) $(TIMING_SDC)))
+
+$(CTS_DIR)/vffn.odb: $(CTS_DIR)/inputs.sha
+	$(call run_stage,flow/cts.tcl,$(CTS_DIR)/cts.log,\
+	  INPUT_DB=$(PLACE_DIR)/vffn.odb OUTPUT=$(CTS_DIR)/vffn SDC=$(FLOW_SDC) REPORTS=$(CTS_DIR)/reports)
+	@cat $(CTS_DIR)/reports/timing.rpt
+
+# GLOBAL ROUTE
+# The stage stops on any overflow unless OVERFLOW_LIMIT is raised for a scratch run.
+OVERFLOW_LIMIT ?= 0
+$(eval $(call content_stamp,$(ROUTE_DIR)/groute.sha,\
+  $(CTS_DIR)/vffn.odb flow/groute.tcl $(FLOW_CORNERS) $(TIMING_SDC),$(OVERFLOW_LIMIT)))
+
+$(ROUTE_DIR)/groute.odb: $(ROUTE_DIR)/groute.sha
+	$(call run_stage,flow/groute.tcl,$(ROUTE_DIR)/groute.log,\
+	  INPUT_DB=$(CTS_DIR)/vffn.odb OUTPUT=$(ROUTE_DIR)/groute SDC=$(FLOW_SDC) REPORTS=$(ROUTE_DIR)/reports \
+	  OVERFLOW_LIMIT=$(OVERFLOW_LIMIT))
+	@cat $(ROUTE_DIR)/reports/timing.rpt $(ROUTE_DIR)/reports/overflow.rpt
+
+# DETAILED ROUTE
+$(eval $(call content_stamp,$(ROUTE_DIR)/droute.sha,\
+  $(ROUTE_DIR)/groute.odb flow/droute.tcl $(FLOW_CORNERS) $(TIMING_SDC)))
+
+$(ROUTE_DIR)/vffn.odb: $(ROUTE_DIR)/droute.sha
+	$(call run_stage,flow/droute.tcl,$(ROUTE_DIR)/droute.log,\
+	  INPUT_DB=$(ROUTE_DIR)/groute.odb OUTPUT=$(ROUTE_DIR)/vffn SDC=$(FLOW_SDC) REPORTS=$(ROUTE_DIR)/reports)
+	@tail -n 1 $(ROUTE_DIR)/reports/timing.rpt; cat $(ROUTE_DIR)/reports/drc_count.rpt
+
+# ECO ON THE ROUTED DATABASE
+$(eval $(call content_stamp,$(ROUTE_DIR)/eco.sha,\
+  $(ROUTE_DIR)/vffn.odb flow/eco.tcl $(FLOW_CORNERS) $(TIMING_SDC)))
+
+$(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sha
+	$(call run_stage,flow/eco.tcl,$(ROUTE_DIR)/eco.log,\
+	  INPUT_DB=$(ROUTE_DIR)/vffn.odb SPEF=$(ROUTE_DIR)/vffn.spef OUTPUT=$(ROUTE_DIR)/eco SDC=$(FLOW_SDC) \
+	  REPORTS=$(ROUTE_DIR)/eco_reports)
+	@cat $(ROUTE_DIR)/eco_reports/timing.rpt
+
+# FILL AND FINAL VIEWS
+$(eval $(call content_stamp,$(FINAL_DIR)/inputs.sha,\
+  $(ROUTE_DIR)/eco.odb flow/finish.tcl $(FLOW_CORNERS) $(TIMING_SDC)))
+
+$(FINAL_DIR)/vffn.odb: $(FINAL_DIR)/inputs.sha
+	$(call run_stage,flow/finish.tcl,$(FINAL_DIR)/finish.log,\
+	  INPUT_DB=$(ROUTE_DIR)/eco.odb OUTPUT=$(FINAL_DIR)/vffn SDC=$(FLOW_SDC) REPORTS=$(FINAL_DIR)/reports)
+	@cat $(FINAL_DIR)/reports/timing.rpt
+
+$(FINAL_DEF): $(FINAL_DIR)/vffn.odb
+
+# GDS
+$(eval $(call content_stamp,$(FINAL_DIR)/gds.sha,$(FINAL_DEF) flow/gds.py))
+
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha
+	@echo "flow/gds.py into $@"
+	@klayout -b -r flow/gds.py -rd def=$(FINAL_DEF) -rd platform=$(PLATFORM_DIR) -rd output=$@ \
+	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; echo "flow/gds.py failed, see $(FINAL_DIR)/gds.log"; exit 1; }
+	@tail -n 3 $(FINAL_DIR)/gds.log
+
+# MEASUREMENTS
+# Each runs on every call and fails on a target that is missed.
+MEASURE_DB ?= $(FINAL_DIR)/vffn.odb
+IR_DB ?= $(FINAL_DIR)/vffn.odb
+
+clock-report: $(MEASURE_DB)
+	$(call run_stage,flow/clock_report.tcl,$(FINAL_DIR)/clock_report.log,\
+	  INPUT_DB=$(MEASURE_DB) SDC=$(FLOW_SDC) REPORT=$(FINAL_DIR)/reports/clock.rpt)
+	@cat $(FINAL_DIR)/reports/clock.rpt
+
+metrics: $(MEASURE_DB)
+	$(call run_stage,flow/design_metrics.tcl,$(FINAL_DIR)/metrics.log,\
+	  INPUT_DB=$(MEASURE_DB) REPORT=$(FINAL_DIR)/reports/metrics.rpt)
+	@cat $(FINAL_DIR)/reports/metrics.rpt
+
+ir-estimate: $(IR_DB)
+	$(call run_stage,flow/ir_estimate.tcl,$(FINAL_DIR)/ir.log,\
+	  INPUT_DB=$(IR_DB) SDC=$(FLOW_SDC) REPORT=$(FINAL_DIR)/reports/ir.rpt)
+	@cat $(FINAL_DIR)/reports/ir.rpt

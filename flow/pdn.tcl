@@ -1,0 +1,47 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(INPUT_DB)
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 are stacked straight up to the M9 straps, which carry the
+# block's supply pins. The pitch keeps a strap of each net over every macro,
+# the narrowest of which is 8.36 um wide.
+set m9_width 1.2
+set m9_pitch 5.4
+set m9_offset 1.0
+
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114
+
+# MACRO GRIDS
+# M5 straps cross every M4 supply pin of a macro and M8 straps join them to
+# M9. M8 stays over the macros, since over the rows it would cover rails of
+# both nets. V6 needs the wider cut pitch to meet its spacing rule.
+# Strap counts keep M5 at least 0.6 um from both macro edges, clear of the
+# signal pins.
+foreach {master straps} {fakeram7_128x64 14 fakeram_256x64 14 fakeregfile_128x64 7} {
+  define_pdn_grid -name $master -macro -cells $master -grid_over_boundary
+  add_pdn_stripe -grid $master -layer M5 -width 0.12 -pitch 1.08 -offset 0.6 -number_of_straps $straps
+  add_pdn_stripe -grid $master -layer M8 -width 1.0 -pitch 4.32 -offset 1.0
+  add_pdn_connect -grid $master -layers {M4 M5}
+  add_pdn_connect -grid $master -layers {M5 M8} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid $master -layers {M8 M9} -cut_pitch 0.114
+}
+
+pdngen -failed_via_report $::env(OUTPUT).failed_vias.rpt
+
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net -error_file $::env(OUTPUT).$net.rpt]} {
+    stage_error "supply net $net is not connected"
+  }
+}
+
+save_stage $::env(OUTPUT)
