@@ -36,13 +36,25 @@
     "top": "vffn_tb",
     "files": [
       "tb/vffn_model.sv",
+      "tb/vffn_scenarios.sv",
       "tb/vffn_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=density10",
+      "+test=idle",
+      "+test=random",
+      "+test=config_change",
+      "+test=short_tokens",
+      "+test=all_survive",
+      "+test=malformed",
+      "+test=arith",
+      "+test=reset",
+      "+test=long_token",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
