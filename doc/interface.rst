@@ -156,10 +156,14 @@ L beats discarded in a row                          those L beats stand for the 
 A flagged token is computed with the zero data stated above and returned with
 ``res_tuser`` high on all 512 beats. A token is flagged when its activation packet, any of
 its weight groups or any of its survivors' rows is malformed. Row beats that arrive with no
-request outstanding are discarded and flag nothing. These rules keep a single framing error
-from shifting any later packet. Two errors close together (a missing last flag followed by
-a short packet) can lose one row packet, after which the block waits for a row that the
-fabric will not send.
+request outstanding are discarded and flag nothing. The block keeps ``row_tready`` high while
+it discards, so stray beats never stall the fabric. These rules keep a single framing
+error from shifting any later packet.
+
+Two errors close together are not recovered. A missing last flag followed by a short
+packet discards the short packet whole: on the activation stream that token is lost, and
+on the weight and row streams every later packet belongs one position later, so the block
+waits for a group or a row that the sender will not send.
 
 Reset
 -----
