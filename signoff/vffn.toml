@@ -47,3 +47,73 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the synchronizer is bypassed and the tester drives the reset directly"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "wgt_*"
+load_ff = 10
+
+[[timing.port]]
+name = "row_*"
+load_ff = 10
+
+[[timing.port]]
+name = "req_*"
+load_ff = 10
+
+[[timing.port]]
+name = "act_*"
+load_ff = 5
+
+[[timing.port]]
+name = "res_*"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+load_ff = 10
+
+[[timing.port]]
+name = "wgt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "row_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "act_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.000]
+output_ns = [0.0, 2.000]

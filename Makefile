@@ -1,0 +1,105 @@
+SHELL = /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all ci synth synth-lanes4 eqcheck-synth eqcheck-place early bench clean FORCE
+
+include tools/tools.mk
+-include tools/sim.mk
+
+RTL = $(sort $(wildcard rtl/*.sv))
+FUNC_SDC = constraints/func.sdc
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+SIGNOFF_CONFIG = signoff/vffn.toml
+SIGNOFF_INPUTS = $(SIGNOFF_CONFIG) signoff/vffn.limits.toml design.json
+
+# CONTENT STAMPS
+# A stage depends on its stamp, which is rewritten only when the hash of the inputs'
+# contents (and of the words given) changes, so dates alone never rerun a stage.
+# $(1) stamp file, $(2) input files, $(3) further words such as versions or parameters
+STAMP = scripts/stamp.sh
+define content_stamp
+$(1): $(2) FORCE
+	@$$(STAMP) $$@ $(2) -- $(3)
+endef
+
+# SYNTHESIS
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/vffn.v
+SYNTH_INPUTS = $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+
+# Physical stages come from the flow's own include, which names its outputs.
+-include flow/flow.mk
+PLACE_NETLIST ?= build/place/vffn.v
+PLACE_DEF ?= build/place/vffn.def
+
+all: synth eqcheck-synth place eqcheck-place early
+
+ci: bench place eqcheck-place early check-floorplan
+
+synth: $(SYNTH_NETLIST)
+
+$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),$(TOOL_VERSIONS)))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(call synthesize,$(SYNTH_DIR))
+
+# Sparse lanes at 4, for the cell-count comparison only
+synth-lanes4: $(SYNTH_DIR)/lanes4/vffn.v
+	@for lanes in 8 4; do \
+	  report=$(SYNTH_DIR)/$$([ $$lanes = 4 ] && echo lanes4/)cells_by_unit.rpt; \
+	  echo "SPARSE_LANES=$$lanes"; grep -A 3 '^total' $$report; \
+	done
+
+$(eval $(call content_stamp,$(SYNTH_DIR)/lanes4/inputs.sha,$(SYNTH_INPUTS),$(TOOL_VERSIONS) SPARSE_LANES=4))
+
+$(SYNTH_DIR)/lanes4/vffn.v: $(SYNTH_DIR)/lanes4/inputs.sha | $(SYNTH_NETLIST)
+	$(call synthesize,$(SYNTH_DIR)/lanes4,SPARSE_LANES=4)
+
+# EQUIVALENCE
+eqcheck-synth: build/eqcheck/synth/pass
+
+$(eval $(call content_stamp,build/eqcheck/synth/inputs.sha,\
+  $(SYNTH_NETLIST) $(RTL) tools/eqcheck/synth.yaml tools/tools.mk,$(TOOL_VERSIONS)))
+
+build/eqcheck/synth/pass: build/eqcheck/synth/inputs.sha
+	$(call prove_equal,build/eqcheck/synth/job,$(SYNTH_NETLIST),tools/eqcheck/synth.yaml)
+	@touch $@
+
+# Scan adds the chain outputs, which the reference lacks, and scan_en is held at 0.
+eqcheck-place: build/eqcheck/place/pass
+
+$(eval $(call content_stamp,build/eqcheck/place/inputs.sha,\
+  $(PLACE_NETLIST) $(SYNTH_NETLIST) $(RTL) tools/eqcheck/place.yaml tools/tools.mk scripts/drop_ports.py,\
+  $(TOOL_VERSIONS)))
+
+build/eqcheck/place/pass: build/eqcheck/place/inputs.sha
+	$(call prove_equal,build/eqcheck/place/job,$(PLACE_NETLIST),tools/eqcheck/place.yaml,scan_out)
+	@touch $@
+
+# SIGN-OFF
+early: build/signoff/early.pass
+
+$(eval $(call content_stamp,build/signoff/early.sha,$(PLACE_DEF) $(SDC_FILES) $(SIGNOFF_INPUTS)))
+
+build/signoff/early.pass: build/signoff/early.sha
+	@rm -f $@
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DEF)
+	@touch $@
+
+# Mutants join the checks once the bench passes.
+BENCH_CHECKS ?= lock,design,bench
+
+bench: build/signoff/bench.pass
+
+$(eval $(call content_stamp,build/signoff/bench.sha,\
+  $(RTL) $(wildcard tb/* models/*) $(SIGNOFF_INPUTS),$(BENCH_CHECKS)))
+
+build/signoff/bench.pass: build/signoff/bench.sha
+	@rm -f $@
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/bench
+	@touch $@
+
+clean:
+	rm -rf $(SYNTH_DIR) build/eqcheck build/signoff/early.* build/signoff/bench.*
+
+FORCE:
