@@ -5,6 +5,8 @@ PNR ?= laypnr -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 SIM ?= poppy
 EQUIV ?= eqcheck
+EQUIV_SYNTH_JOB = tools/equiv/synth.yaml
+EQUIV_PLACE_JOB = tools/equiv/place.yaml
 SIGNOFF ?= signoff
 
 # LIBRARIES
