@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all ci synth synth-lanes4 eqcheck-synth eqcheck-place early bench clean FORCE
+.PHONY: all ci synth synth-lanes4 equiv-synth equiv-place early bench clean FORCE
 
 include tools/tools.mk
 -include tools/sim.mk
@@ -32,9 +32,9 @@ SYNTH_INPUTS = $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 PLACE_NETLIST ?= build/place/vffn.v
 PLACE_DEF ?= build/place/vffn.def
 
-all: synth eqcheck-synth place eqcheck-place early
+all: synth equiv-synth place equiv-place early
 
-ci: bench place eqcheck-place early check-floorplan
+ci: bench place equiv-place early check-floorplan
 
 synth: $(SYNTH_NETLIST)
 
@@ -56,24 +56,24 @@ $(SYNTH_DIR)/lanes4/vffn.v: $(SYNTH_DIR)/lanes4/inputs.sha | $(SYNTH_NETLIST)
 	$(call synthesize,$(SYNTH_DIR)/lanes4,SPARSE_LANES=4)
 
 # EQUIVALENCE
-eqcheck-synth: build/eqcheck/synth/pass
+equiv-synth: build/equiv/synth/pass
 
-$(eval $(call content_stamp,build/eqcheck/synth/inputs.sha,\
-  $(SYNTH_NETLIST) $(RTL) tools/eqcheck/synth.yaml tools/tools.mk,$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,build/equiv/synth/inputs.sha,\
+  $(SYNTH_NETLIST) $(RTL) $(EQUIV_SYNTH_JOB) tools/tools.mk,$(TOOL_VERSIONS)))
 
-build/eqcheck/synth/pass: build/eqcheck/synth/inputs.sha
-	$(call prove_equal,build/eqcheck/synth/job,$(SYNTH_NETLIST),tools/eqcheck/synth.yaml)
+build/equiv/synth/pass: build/equiv/synth/inputs.sha
+	$(call prove_equal,build/equiv/synth/job,$(SYNTH_NETLIST),$(EQUIV_SYNTH_JOB))
 	@touch $@
 
 # Scan adds the chain outputs, which the reference lacks, and scan_en is held at 0.
-eqcheck-place: build/eqcheck/place/pass
+equiv-place: build/equiv/place/pass
 
-$(eval $(call content_stamp,build/eqcheck/place/inputs.sha,\
-  $(PLACE_NETLIST) $(SYNTH_NETLIST) $(RTL) tools/eqcheck/place.yaml tools/tools.mk scripts/drop_ports.py,\
+$(eval $(call content_stamp,build/equiv/place/inputs.sha,\
+  $(PLACE_NETLIST) $(SYNTH_NETLIST) $(RTL) $(EQUIV_PLACE_JOB) tools/tools.mk scripts/drop_ports.py,\
   $(TOOL_VERSIONS)))
 
-build/eqcheck/place/pass: build/eqcheck/place/inputs.sha
-	$(call prove_equal,build/eqcheck/place/job,$(PLACE_NETLIST),tools/eqcheck/place.yaml,scan_out)
+build/equiv/place/pass: build/equiv/place/inputs.sha
+	$(call prove_equal,build/equiv/place/job,$(PLACE_NETLIST),$(EQUIV_PLACE_JOB),scan_out)
 	@touch $@
 
 # SIGN-OFF
@@ -100,6 +100,6 @@ build/signoff/bench.pass: build/signoff/bench.sha
 	@touch $@
 
 clean:
-	rm -rf $(SYNTH_DIR) build/eqcheck build/signoff/early.* build/signoff/bench.*
+	rm -rf $(SYNTH_DIR) build/equiv build/signoff/early.* build/signoff/bench.*
 
 FORCE:
