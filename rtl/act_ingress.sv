@@ -82,12 +82,11 @@ module act_ingress (
     .gclk    (input_clk)
   );
 
+  // The register is free in every ready cycle, so it loads without looking at valid
   always_ff @(posedge input_clk) begin
-    if (act_tvalid) begin
-      in_data <= act_tdata;
-      in_user <= act_tuser;
-      in_last <= act_tlast;
-    end
+    in_data <= act_tdata;
+    in_user <= act_tuser;
+    in_last <= act_tlast;
   end
 
   always_ff @(posedge region_clk) begin

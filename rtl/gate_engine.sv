@@ -40,6 +40,7 @@ module gate_engine (
   output logic                  busy
 );
 
+  // Bit 0 of the mode marks the two padding modes
   localparam logic [1:0] MODE_STREAM  = 2'd0;
   localparam logic [1:0] MODE_PAD     = 2'd1;
   localparam logic [1:0] MODE_DISCARD = 2'd2;
@@ -80,12 +81,12 @@ module gate_engine (
   logic        token_active;
   logic [6:0]  group_count;
   logic        token_flag;
-  logic [30:0] cfg_threshold;
-  logic [4:0]  cfg_gate_shift;
-  logic [4:0]  cfg_up_shift;
-  logic [4:0]  cfg_hid_shift;
-  logic [6:0]  cfg_groups;
-  logic [1:0]  cfg_seq;
+  logic [30:0] config_threshold;
+  logic [4:0]  config_gate_shift;
+  logic [4:0]  config_up_shift;
+  logic [4:0]  config_hid_shift;
+  logic [6:0]  config_groups;
+  logic [1:0]  config_seq;
   logic [30:0] group_threshold;
 
   // BEAT EVENTS
@@ -101,7 +102,7 @@ module gate_engine (
   assign handshake      = wgt_tvalid && wgt_tready;
   assign last_hold      = (beat_index == 10'd1023) && mask_busy;
   assign consume_stream = (mode == MODE_STREAM) && weight_valid && leaf_valid && !last_hold;
-  assign consume_pad    = ((mode == MODE_PAD) || (mode == MODE_ZERO)) && leaf_valid && !last_hold;
+  assign consume_pad    = mode[0] && leaf_valid && !last_hold;
   assign consume        = consume_stream || consume_pad;
   assign drop           = (mode == MODE_DISCARD) && weight_valid;
 
@@ -153,11 +154,14 @@ module gate_engine (
     end
   end
 
-  // Ready is registered, so a beat may arrive on the edge that starts padding or a
-  // zero group. That beat waits in the lane weight registers until the stream resumes.
-  // With a valid leaf a waiting beat always leaves at the next edge.
   assign leaf_valid_next = leaf_load ? element_valid : leaf_valid;
 
+  // Ready is registered, so a beat may arrive on the edge that starts padding or a
+  // zero group. That beat waits in the lane weight registers until the stream resumes.
+  // While ready is high a waiting beat always leaves at the next edge, so the lane
+  // weight registers load in every ready cycle without looking at valid.
+  // The last beat of a group waits while the previous mask is still being queued, so
+  // that its snapshot is not overwritten.
   always_comb begin
     case (mode_next)
       MODE_DISCARD:
@@ -191,7 +195,7 @@ module gate_engine (
   end
 
   always_ff @(posedge region_clk) begin
-    if (handshake)
+    if (wgt_tready)
       weight_last <= wgt_tlast;
   end
 
@@ -237,7 +241,7 @@ module gate_engine (
       end else begin
         token_flag <= token_flag || beat_flag;
         if (beat_index == 10'd1023) begin
-          if (group_count == cfg_groups)
+          if (group_count == config_groups)
             token_active <= 1'b0;
           else
             group_count <= group_count + 7'd1;
@@ -248,12 +252,12 @@ module gate_engine (
 
   always_ff @(posedge region_clk) begin
     if (consume && !token_active) begin
-      cfg_threshold  <= token_threshold;
-      cfg_gate_shift <= token_gate_shift;
-      cfg_up_shift   <= token_up_shift;
-      cfg_hid_shift  <= token_hid_shift;
-      cfg_groups     <= token_groups;
-      cfg_seq        <= token_seq;
+      config_threshold  <= token_threshold;
+      config_gate_shift <= token_gate_shift;
+      config_up_shift   <= token_up_shift;
+      config_hid_shift  <= token_hid_shift;
+      config_groups     <= token_groups;
+      config_seq        <= token_seq;
     end
   end
 
@@ -261,12 +265,12 @@ module gate_engine (
   always_ff @(posedge region_clk) begin
     if (consume && token_active && (beat_index == 10'd1023)) begin
       group_number     <= group_count;
-      group_threshold  <= cfg_threshold;
-      group_gate_shift <= cfg_gate_shift;
-      group_up_shift   <= cfg_up_shift;
-      group_hid_shift  <= cfg_hid_shift;
-      group_token_last <= group_count == cfg_groups;
-      group_flag       <= token_flag || beat_flag || act_flags[cfg_seq];
+      group_threshold  <= config_threshold;
+      group_gate_shift <= config_gate_shift;
+      group_up_shift   <= config_up_shift;
+      group_hid_shift  <= config_hid_shift;
+      group_token_last <= group_count == config_groups;
+      group_flag       <= token_flag || beat_flag || act_flags[config_seq];
     end
   end
 
@@ -294,10 +298,9 @@ module gate_engine (
       .clk               (region_clk),
       .scan_en           (scan_en),
       .weight_enable     (weight_enable),
-      .weight_load       (wgt_tvalid),
       .weight_in         (wgt_tdata[8*i +: 8]),
       .product_enable    (consume),
-      .product_zero      (consume_pad),
+      .product_zero      (mode[0]),
       .activation        (leaf[i/4]),
       .accumulate_enable (product_valid),
       .accumulate_first  (product_first),

@@ -5,7 +5,6 @@ module gate_lane (
 
   // WEIGHT INPUT
   input  logic               weight_enable,      // port ready, opens the weight register clock
-  input  logic               weight_load,        // port valid
   input  logic [7:0]         weight_in,
 
   // PRODUCT AND ACCUMULATOR
@@ -62,9 +61,10 @@ module gate_lane (
   );
 
   // WEIGHT REGISTER
+  // Loads in every ready cycle. A beat held here has always left by then, and a cycle
+  // without valid loads a value that is never used.
   always_ff @(posedge weight_clk) begin
-    if (weight_load)
-      weight <= weight_in;
+    weight <= weight_in;
   end
 
   // PRODUCT

@@ -115,7 +115,9 @@ module row_request (
   end
 
   always_ff @(posedge region_clk) begin
-    if (raise)
+    if (rst)
+      req_index <= '0;
+    else if (raise)
       req_index <= head_take ? head_index_in : head_index;
   end
 

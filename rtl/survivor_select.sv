@@ -77,7 +77,18 @@ module survivor_select (
     end
   end
 
-  assign mask_busy = (mask != '0) || end_pending;
+  logic mask_pending;
+
+  assign mask_pending = (mask != '0) || end_pending;
+
+  // Registered for timing. It lags the mask by a cycle, which only delays the stall
+  // release, because a new mask cannot load near the end of the next group.
+  always_ff @(posedge region_clk) begin
+    if (rst)
+      mask_busy <= 1'b0;
+    else
+      mask_busy <= mask_pending;
+  end
 
   always_ff @(posedge region_clk) begin
     if (rst) begin
@@ -218,6 +229,6 @@ module survivor_select (
   assign out_up_shift  = head_entry[9:5];
   assign out_hid_shift = head_entry[4:0];
 
-  assign busy = mask_busy || stage0_valid || stage1_valid || stage2_valid || (count != '0);
+  assign busy = mask_pending || stage0_valid || stage1_valid || stage2_valid || (count != '0);
 
 endmodule

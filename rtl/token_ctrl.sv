@@ -96,7 +96,7 @@ module token_ctrl (
   logic [1:0] refresh_seq;
 
   // ACCESS SELECTION
-  logic       raw_ok;
+  logic       word_written;
   logic       gate_read;
   logic       refresh_read;
   logic       read_done;
@@ -110,9 +110,9 @@ module token_ctrl (
   assign gate_in_flight  = gate_a || gate_b || gate_c;
 
   // A word of the token being read must have been written
-  assign raw_ok = (write_seq != read_seq) || (write_count > {1'b0, read_word});
+  assign word_written = (write_seq != read_seq) || (write_count > {1'b0, read_word});
 
-  assign gate_read    = region_enable && read_active && !next_valid && !gate_in_flight && raw_ok;
+  assign gate_read    = region_enable && read_active && !next_valid && !gate_in_flight && word_written;
   assign refresh_read = region_enable && refresh_active && !refresh_word[7] && !gate_read;
   assign read_done    = gate_read && (read_word == 7'd127) && read_last_group;
   assign start        = region_enable && ingress_clock_on && token_valid
@@ -187,13 +187,13 @@ module token_ctrl (
   // GATE COPY PORT
   always_ff @(posedge region_clk) begin
     if (rst) begin
-      act_gate_ce <= 1'b0;
-      act_gate_we <= 1'b0;
-      gate_a      <= 1'b0;
-      gate_b      <= 1'b0;
-      gate_c      <= 1'b0;
-      refresh_a   <= 1'b0;
-      refresh_b   <= 1'b0;
+      act_gate_ce  <= 1'b0;
+      act_gate_we  <= 1'b0;
+      gate_a       <= 1'b0;
+      gate_b       <= 1'b0;
+      gate_c       <= 1'b0;
+      refresh_a    <= 1'b0;
+      refresh_b    <= 1'b0;
       upcopy_write <= 1'b0;
     end else begin
       act_gate_ce  <= gate_read || refresh_read || write_grant;
