@@ -80,7 +80,18 @@ the token. Every survivor and the token's end marker carry the up and hidden shi
 the sparse side always uses the token's own set, whatever configuration beats came later.
 
 The next token's activation is written into the gate copy behind the gate engine's read
-pointer during the last group, so the gate engine starts the next token without a gap. A
+pointer during the last group, so the gate engine starts the next token without a gap. The
+gate engine starts reading a token as soon as its first word is written and checks that
+each word has arrived before reading it. ``act_tready`` rises one cycle after
+``act_tvalid`` is seen, so the stream region can wake from idle, and the port takes at most
+one beat every two cycles, which covers 128 beats in 1,024 cycles.
+
+Configuration beats neither count toward nor break a run of discarded activation beats. A
+zero packet made from such a run takes the configuration that was pending at the first
+beat of the run. Because ``wgt_tready`` is registered, one weight beat can be accepted on
+the edge where padding of a short group starts; it waits in the lane weight registers until
+the stream resumes. The queue-full stall holds ``wgt_tready`` low from beat 1,022 of a group
+while the previous mask is still being queued. A
 gate-copy word is written only after both the gate engine's read and the up-copy refresh
 have passed it; ``act_tready`` is held low otherwise.
 
@@ -108,21 +119,25 @@ signal              width meaning
 ``desc_flag``       1     on an end marker: the token was flagged on the gate side
 =================== ===== ===========================================================
 
-A survivor descriptor is transferred in the cycle of its request handshake on ``req_``, so
-the sparse side knows every request before its first row beat can arrive. ``req_valid`` is
-raised only while ``desc_ready`` is high. Only transfers lower ``desc_ready``, so it stays
-high until the request completes. Each token sends its survivors in request order, then
+A survivor descriptor is offered by a register that rises in the cycle after its request
+handshake on ``req_``, so the sparse side knows every request before its first row beat can
+arrive (the fabric answers one cycle after the handshake at the earliest). ``req_valid`` is
+raised only while ``desc_ready`` is high and no descriptor is pending. Only transfers lower
+``desc_ready``, so it is still high when the descriptor follows the handshake. Each token sends its survivors in request order, then
 exactly one end marker, also when it has no survivor.
 
 Slot credits: ``row_request`` starts with four credits and spends one on each request. The
 sparse side pulses ``slot_free`` for one cycle when a survivor's down pass has ended, and
 the credit returns.
 
-Up-copy refresh: the sparse side owns ``u_act_up``. It raises ``upcopy_free`` when the up
-engine has passed the end marker of its token. ``token_ctrl`` then writes the 128 words of
-the next token through ``upcopy_write``, ``upcopy_addr`` and ``upcopy_data``, and pulses
-``upcopy_done`` after the last one. The sparse side lowers ``upcopy_free`` on that pulse
-and starts the token. The up engine never reads the up copy while ``upcopy_free`` is high.
+Up-copy refresh: the sparse side owns ``u_act_up``. It raises ``upcopy_free`` after reset
+and whenever the up engine has passed the end marker of its token. ``token_ctrl`` starts a
+refresh once the next token's activation is completely written into the gate copy, writes
+its 128 words through ``upcopy_write``, ``upcopy_addr`` and ``upcopy_data`` (the gate copy's
+own read register), and pulses ``upcopy_done`` in the cycle after the last write. The
+sparse side lowers ``upcopy_free`` on that pulse and starts the token, and the next refresh
+waits until ``upcopy_free`` has been seen low. The up engine never reads the up copy while
+``upcopy_free`` is high.
 
 Sparse side
 -----------
