@@ -14,57 +14,6 @@ file delete $reports/timing.rpt
 estimate_parasitics -placement
 report_stage_timing place $reports/timing.rpt
 
-# MACRO EDGES
-# Channel rows run up to the macros, and a pin of a cell that abuts a macro can
-# be shut in by the macro's obstructions (DRT-0073 at detailed route). A hard
-# strip along both sides of every macro keeps cells clear of its edges.
-set edge_strip 0.5
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set x1 [expr {[$box xMin] / double($dbu)}]
-    set x2 [expr {[$box xMax] / double($dbu)}]
-    set y1 [expr {[$box yMin] / double($dbu)}]
-    set y2 [expr {[$box yMax] / double($dbu)}]
-    create_blockage -region [list [expr {$x1 - $edge_strip}] $y1 $x1 $y2]
-    create_blockage -region [list $x2 $y1 [expr {$x2 + $edge_strip}] $y2]
-  }
-}
-
-# PORT BUFFERS AND ELECTRICAL REPAIR
-# Case analysis is lifted for this repair, which leaves the nets of constant
-# ports alone: scan_en reaches every flop and would stay one net.
-unset_case_analysis [get_ports {scan_en test_mode}]
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-repair_design
-detailed_placement
-
-# The largest fanout in the buffer tree of scan_en
-proc tree_fanout {net} {
-  set largest 0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    incr loads
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        set largest [expr {max($largest, [tree_fanout $output])}]
-      }
-    }
-  }
-  return [expr {max($largest, $loads)}]
-}
-
-set scan_fanout [tree_fanout [[$block findBTerm scan_en] getNet]]
-puts "SCAN_EN largest fanout in its buffer tree: $scan_fanout"
-if {$scan_fanout > 128} {
-  stage_error "scan_en has no buffer tree, a net of it drives $scan_fanout pins"
-}
-
 # MACRO CLOCK GATES
 # Every macro clock pin must hang on a clock gate of its own, so the tree never
 # sees a macro as a sink.
@@ -193,9 +142,12 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 60 -apply_ndr none
 
-# Trunk nets reach no register or macro clock pin. They get double width and
-# spacing on M5 to M7, to which the routing layers above bind them.
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+# Trunk nets reach no register or macro clock pin. They get double spacing on
+# M5 to M7, to which the routing layers above bind them. Their width stays the
+# least, because the width table of these layers skips from 0.024 to 0.12 um,
+# and the router routes a rule of double width at the least width with no
+# extra spacing.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
 proc is_clock_cell {inst} {
   regexp {^(BUF|INV|ICG|CKINV)} [[$inst getMaster] getName]
 }

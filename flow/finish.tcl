@@ -13,12 +13,6 @@ file mkdir $reports
 file delete $reports/timing.rpt
 
 # FILL
-# The strips that kept logic off the macro edges are filled too.
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
 # Plain fillers of every Vt, so that each gap takes the implant of its
 # neighbours. Decap cells placed after routing can break spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

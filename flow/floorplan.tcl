@@ -104,10 +104,20 @@ proc macro_size {wrapper} {
 
 # The macros' M4 pins sit on the M4 tracks (0.048 um pitch from the die
 # origin) only if the macro's y is on that pitch, so y is snapped inwards.
+# Their pins lie on one edge (west in R0, east in MY), with the supply pins
+# 0.048 um further in. An M5 track that crosses the pins takes the router's
+# V4 onto them, and the via's M4 landing then breaks spacing to the supply
+# pins or shorts them. So x is moved west until an M5 track runs 0.008 um
+# outside the pin edge and none crosses the pins.
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
+set pin_track_gap [expr {round(0.008 * $dbu)}]
+
 proc put_macro {wrapper x y orientation} {
-  global core_bottom core_top
+  global core_bottom core_top dbu m5_origin m5_pitch pin_track_gap
   set inst [find_macro $wrapper]
-  set height [lindex [macro_size $wrapper] 1]
+  lassign [macro_size $wrapper] width height
   set pitch 0.048
   set y [expr {round($y / $pitch) * $pitch}]
   if {$y < $core_bottom - 0.0005} {
@@ -116,14 +126,42 @@ proc put_macro {wrapper x y orientation} {
   if {$y + $height > $core_top + 0.0005} {
     set y [expr {$y - $pitch}]
   }
+
+  if {$orientation in {R0 MX}} {
+    set edge 0
+    set track_shift [expr {-$pin_track_gap}]
+  } else {
+    set edge [expr {round($width * $dbu)}]
+    set track_shift $pin_track_gap
+  }
+  set track [expr {round($x * $dbu) + $edge + $track_shift}]
+  set track [expr {$m5_origin + (($track - $m5_origin) / $m5_pitch) * $m5_pitch}]
+  set x [expr {($track - $edge - $track_shift) / double($dbu)}]
+
+  $inst setPlacementStatus PLACED
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+  return $x
+}
+
+# Back-to-back macros abut where the track rule allows it, and otherwise
+# keep a slot wider than the metal spacing between their obstructions.
+proc put_behind {wrapper east_x y orientation} {
+  global m5_pitch dbu
+  set width [lindex [macro_size $wrapper] 0]
+  set x [put_macro $wrapper [expr {$east_x - $width}] $y $orientation]
+  set slot [expr {$east_x - $x - $width}]
+  if {$slot > 0.0005 && $slot < 0.06} {
+    set x [put_macro $wrapper [expr {$x - $m5_pitch / double($dbu)}] $y $orientation]
+  }
+  return $x
 }
 
 set channel 12.0
 set edge_margin 14.0
 
-# Row buffers: flush with the north edge, each pair around its channel.
+# Row buffers: flush with the north edge, each pair around its channel,
+# placed from the east edge westwards.
 lassign [macro_size u_up_buf0] buffer_width buffer_height
 lassign [macro_size u_out_acc0] acc_width acc_height
 lassign [macro_size u_act_gate] copy_width copy_height
@@ -133,31 +171,22 @@ if {$core_top - $core_bottom < $buffer_height + $acc_height + $edge_margin ||
     arrangement, which needs [expr {$buffer_height + $acc_height + $edge_margin}] um of height"
 }
 set buffer_y [expr {$core_top - $buffer_height}]
-set up0_x [expr {$core_right - 4 * $buffer_width - 2 * $channel}]
-set up1_x [expr {$up0_x + $buffer_width + $channel}]
-set down0_x [expr {$up1_x + $buffer_width}]
-set down1_x [expr {$down0_x + $buffer_width + $channel}]
-put_macro u_up_buf0 $up0_x $buffer_y MY
-put_macro u_up_buf1 $up1_x $buffer_y R0
-put_macro u_dn_buf0 $down0_x $buffer_y MY
-put_macro u_dn_buf1 $down1_x $buffer_y R0
+set down1_x [put_macro u_dn_buf1 [expr {$core_right - $buffer_width}] $buffer_y R0]
+set down0_x [put_macro u_dn_buf0 [expr {$down1_x - $channel - $buffer_width}] $buffer_y MY]
+set up1_x [put_behind u_up_buf1 $down0_x $buffer_y R0]
+set up0_x [put_macro u_up_buf0 [expr {$up1_x - $channel - $buffer_width}] $buffer_y MY]
 
 # Output accumulators: flush with the south edge, the edge margin from the east edge.
-set acc0_x [expr {$core_right - $edge_margin - 4 * $acc_width - 2 * $channel}]
-set acc1_x [expr {$acc0_x + $acc_width + $channel}]
-set acc2_x [expr {$acc1_x + $acc_width}]
-set acc3_x [expr {$acc2_x + $acc_width + $channel}]
-put_macro u_out_acc0 $acc0_x $core_bottom MY
-put_macro u_out_acc1 $acc1_x $core_bottom R0
-put_macro u_out_acc2 $acc2_x $core_bottom MY
-put_macro u_out_acc3 $acc3_x $core_bottom R0
+set acc3_x [put_macro u_out_acc3 [expr {$core_right - $edge_margin - $acc_width}] $core_bottom R0]
+set acc2_x [put_macro u_out_acc2 [expr {$acc3_x - $channel - $acc_width}] $core_bottom MY]
+set acc1_x [put_behind u_out_acc1 $acc2_x $core_bottom R0]
+set acc0_x [put_macro u_out_acc0 [expr {$acc1_x - $channel - $acc_width}] $core_bottom MY]
 
 # Activation copies: back to back at the south centre, moved west until rows
 # between the up copy and the accumulators are wide enough for taps.
 set copy_split [expr {min(($core_left + $core_right) / 2.0, $acc0_x - $edge_margin - $copy_width)}]
-set copy_split [expr {$core_left + floor(($copy_split - $core_left) / $site_width) * $site_width}]
-put_macro u_act_gate [expr {$copy_split - $copy_width}] $core_bottom R0
-put_macro u_act_up $copy_split $core_bottom MY
+set copy_split [put_macro u_act_up $copy_split $core_bottom MY]
+put_behind u_act_gate $copy_split $core_bottom R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -191,9 +220,14 @@ foreach {west east} {u_up_buf0 u_up_buf1 u_dn_buf0 u_dn_buf1 u_out_acc0 u_out_ac
   lappend channels [list $x1 $y1 $x2 $y2]
 }
 
-# Channels have no halo: their rows are rebuilt from macro edge to macro edge.
-# Rows under 14 um beside a macro have been left without a tap before, so each
-# channel gets its own tap column.
+# Channel rows are rebuilt with a clearance to the macro edges in place of the
+# 2 um halo. Cells or rails that run up to a macro break M1 spacing to its
+# obstruction, and a cell against it can have its pins shut in. The clearance
+# is wider than an M9 strap of the grid (1.2 um): a strap across the macro edge
+# then ends before the rows, since the rail stacks under it would meet the
+# macro grid's M8 to M9 vias there. Rows under 14 um beside a macro have been
+# left without a tap before, so each channel gets its own tap column.
+set channel_clearance 1.3
 set site [[lindex [$block getRows] 0] getSite]
 foreach channel $channels {
   lassign $channel x1 y1 x2 y2
@@ -217,8 +251,10 @@ foreach channel $channels {
     }
   }
 
-  set site_x1 [expr {$core_left + ceil(($x1 - $core_left) / $site_width - 0.001) * $site_width}]
-  set site_count [expr {int(floor(($x2 - $site_x1) / $site_width + 0.001))}]
+  set row_x1 [expr {$x1 + $channel_clearance}]
+  set row_x2 [expr {$x2 - $channel_clearance}]
+  set site_x1 [expr {$core_left + ceil(($row_x1 - $core_left) / $site_width - 0.001) * $site_width}]
+  set site_count [expr {int(floor(($row_x2 - $site_x1) / $site_width + 0.001))}]
   set centre [expr {$site_x1 + floor($site_count / 2) * $site_width}]
   set index 0
   foreach y_dbu [lsort -integer [dict keys $row_orients]] {

@@ -12,6 +12,8 @@ PLACE_DIR = $(FLOW_BUILD)/place
 PLACE_NETLIST = $(PLACE_DIR)/vffn.v
 PLACE_DEF = $(PLACE_DIR)/vffn.def
 FLOW_SETUP = flow/setup.tcl
+FLOW_CORNERS = flow/corners.tcl
+TIMING_SDC = $(FLOW_SDC) constraints/vffn.sdc
 
 export PLATFORM_DIR THREADS
 
@@ -51,7 +53,7 @@ $(SCAN_DIR)/stitched.odb: $(PDN_DIR)/vffn.odb flow/scan_stitch.tcl $(FLOW_SETUP)
 	@grep '^SCAN' $(SCAN_DIR)/scan_stitch.log
 
 # PLACEMENT
-$(PLACE_DIR)/vffn.odb: $(SCAN_DIR)/stitched.odb flow/place.tcl $(FLOW_SDC) $(FLOW_SETUP)
+$(PLACE_DIR)/vffn.odb: $(SCAN_DIR)/stitched.odb flow/place.tcl $(TIMING_SDC) $(FLOW_CORNERS)
 	$(call run_stage,flow/place.tcl,$(PLACE_DIR)/place.log,\
 	  INPUT_DB=$< OUTPUT=$(PLACE_DIR)/vffn SDC=$(FLOW_SDC) REPORTS=$(PLACE_DIR)/reports \
 	  PLACE_DENSITY=$(PLACE_DENSITY))
@@ -76,8 +78,6 @@ $(PLACE_DIR)/vffn.png: $(PLACE_DIR)/vffn.odb flow/picture.tcl
 CTS_DIR = $(FLOW_BUILD)/cts
 ROUTE_DIR = $(FLOW_BUILD)/route
 FINAL_DIR = $(FLOW_BUILD)/final
-FLOW_CORNERS = flow/corners.tcl
-TIMING_SDC = $(FLOW_SDC) constraints/vffn.sdc
 FINAL_DEF = $(FINAL_DIR)/vffn.def
 FINAL_GDS = $(FINAL_DIR)/vffn.gds
 

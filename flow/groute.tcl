@@ -57,9 +57,15 @@ estimate_parasitics -global_routing
 report_stage_timing global_route $reports/timing.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# Setup is repaired only when it is short of the margin, because the repair
+# also resizes cells for area on paths that meet, which gave up about 30 ps of
+# the slack left by the tree stage.
+set setup_margin 5
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+if {[worst_slack -max -corner slow] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_hold 5
 detailed_placement
 sta::redirect_string_begin

@@ -11,7 +11,10 @@ set_voltage_domain -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 are stacked straight up to the M9 straps, which carry the
 # block's supply pins. The pitch keeps a strap of each net over every macro,
-# the narrowest of which is 8.36 um wide.
+# the narrowest of which is 8.36 um wide. A stack as wide as its strap closes
+# the vertical tracks of M3, M5 and M7 under the strap at every rail, nearly
+# half of them, and global routing overflowed. So a stack keeps three columns
+# of cuts (0.28 um).
 set m9_width 1.2
 set m9_pitch 5.4
 set m9_offset 1.0
@@ -19,12 +22,14 @@ set m9_offset 1.0
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
-add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114 -max_columns 3
 
 # MACRO GRIDS
 # M5 straps cross every M4 supply pin of a macro and M8 straps join them to
 # M9. M8 stays over the macros, since over the rows it would cover rails of
-# both nets. V6 needs the wider cut pitch to meet its spacing rule.
+# both nets. V6 needs the wider cut pitch to meet its spacing rule. A via
+# stack across the whole 1 um of M8 leaves M6 pads over the 0.64 um limit of
+# M6 and V7 cuts with 4 nm of M7 at their ends, so it keeps six rows.
 # Strap counts keep M5 at least 0.6 um from both macro edges, clear of the
 # signal pins.
 foreach {master straps} {fakeram7_128x64 14 fakeram_256x64 14 fakeregfile_128x64 7} {
@@ -32,7 +37,7 @@ foreach {master straps} {fakeram7_128x64 14 fakeram_256x64 14 fakeregfile_128x64
   add_pdn_stripe -grid $master -layer M5 -width 0.12 -pitch 1.08 -offset 0.6 -number_of_straps $straps
   add_pdn_stripe -grid $master -layer M8 -width 1.0 -pitch 4.32 -offset 1.0
   add_pdn_connect -grid $master -layers {M4 M5}
-  add_pdn_connect -grid $master -layers {M5 M8} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid $master -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
   add_pdn_connect -grid $master -layers {M8 M9} -cut_pitch 0.114
 }
 

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 
 read_db $::env(INPUT_DB)
 
@@ -9,6 +9,7 @@ read_sdc $::env(SDC)
 set sdc_messages [sta::redirect_string_end]
 puts -nonewline $sdc_messages
 source $platform_dir/setRC.tcl
+bar_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
@@ -32,14 +33,35 @@ foreach line [split $sdc_messages "\n"] {
 }
 
 # Unconstrained endpoints
+# The reset synchronizer's first stage is timed only by the set_max_delay on
+# rst_n, which the timer does not count as a constraint, so the endpoints that
+# rst_n reaches and that have no other start point are left out here.
 check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
 report_checks -unconstrained -format end -group_path_count 1000 > $reports/unconstrained_paths.rpt
+set reset_bounded {}
+foreach pin [get_pins -quiet [all_fanout -from [get_ports rst_n] -endpoints_only -flat]] {
+  set other_starts [all_fanin -to $pin -startpoints_only -flat]
+  if {[llength $other_starts] == 1} {
+    lappend reset_bounded [get_full_name $pin]
+  }
+}
 set unconstrained [open $reports/unconstrained.rpt]
-set lines [string trim [read $unconstrained]]
+set lines {}
+foreach line [split [read $unconstrained] "\n"] {
+  set endpoint [string trim $line]
+  if {$endpoint eq "" || [string match "Warning: There *unconstrained endpoint*" $endpoint]} {
+    continue
+  }
+  if {$endpoint in $reset_bounded} {
+    puts "endpoint $endpoint is bounded by the set_max_delay on rst_n"
+    continue
+  }
+  lappend lines $endpoint
+}
 close $unconstrained
-if {$lines ne ""} {
+if {[llength $lines] > 0} {
   puts "ERROR: unconstrained endpoints, see $reports/unconstrained.rpt"
-  puts $lines
+  puts [join $lines "\n"]
   incr failures
 }
 
@@ -111,6 +133,41 @@ set global_base [file rootname $::env(OUTPUT)]_global
 save_stage $global_base
 save_netlist $global_base.v
 
+# PORT BUFFERS AND ELECTRICAL REPAIR
+# Case analysis is lifted for this repair, which leaves the nets of constant
+# ports alone: scan_en reaches every flop and would stay one net. The
+# constraints are read again afterwards.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+repair_design
+read_sdc $::env(SDC)
+
+# The largest fanout in the buffer tree of scan_en
+proc tree_fanout {net} {
+  set largest 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        set largest [expr {max($largest, [tree_fanout $output])}]
+      }
+    }
+  }
+  return [expr {max($largest, $loads)}]
+}
+
+set scan_fanout [tree_fanout [[$block findBTerm scan_en] getNet]]
+puts "SCAN_EN largest fanout in its buffer tree: $scan_fanout"
+if {$scan_fanout > 128} {
+  stage_error "scan_en has no buffer tree, a net of it drives $scan_fanout pins"
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 check_placement -verbose -report_file_name $reports/placement.rpt
@@ -141,17 +198,19 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+file delete $reports/timing.rpt
+report_stage_timing place $reports/timing.rpt
 set summary [open $reports/place.rpt w]
-puts $summary "mode func, corner slow (SS 0.63 V 100 C), parasitics estimated from placement"
-puts $summary "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
-puts $summary "total negative setup slack [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts $summary "mode func, parasitics estimated from placement"
+puts $summary [exec cat $reports/timing.rpt]
 puts $summary "cell area [format %.1f $cell_area] um2, taps [format %.1f $tap_area] um2, macros [format %.1f $macro_area] um2"
 puts $summary "core area [format %.1f $core_area] um2"
 puts $summary "utilization cells and macros [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]%,\
   with taps [format %.2f [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]%"
 close $summary
 puts [exec cat $reports/place.rpt]
-report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full_clock_expanded > $reports/setup.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $reports/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $reports/hold.rpt
 report_design_area
 
 save_stage $::env(OUTPUT)
