@@ -372,6 +372,10 @@ package vffn_model;
     int reset_kind = 0;
     int reset_at = 0;
     int stray_beats = 0;        // row beats sent before any request, which the block must discard
+    int stall_token = -1;       // result token behind which res_tready is held low
+    int stall_beat = 0;         // result beat of that token at which the stall starts
+    int stall_cycles = 0;
+    bit test_mode = 0;          // the epoch runs with the reset synchronizer bypassed
 
     packet_t weights[$];
     packet_t rows[$];

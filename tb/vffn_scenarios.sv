@@ -284,6 +284,18 @@ package vffn_scenarios;
         counts[g] = r.range(1, 4);
       void'(b.token(from_counts(r, LANES * (sizes[t] + 1), counts)));
     end
+
+    // The result stream stalls in token 8. Token 9 has four survivors and tokens 10 to 12 have none,
+    // so their hidden values and end markers back up behind the stalled drain.
+    b.set_config(b.random_config(0));
+    void'(b.token(from_counts(r, LANES, '{3})));
+    void'(b.token(from_counts(r, LANES, '{4})));
+    for (int t = 0; t < 3; t++)
+      void'(b.token(per_group(r, LANES, 0)));
+    void'(b.token(from_counts(r, LANES, '{2})));
+    b.p.stall_token = 8;
+    b.p.stall_beat = 16;
+    b.p.stall_cycles = 6000;
     return b.finish();
   endfunction
 
@@ -346,6 +358,16 @@ package vffn_scenarios;
     void'(b.token(per_group(r, 32, 4)));
     index = b.token(per_group(r, 32, 4));
     b.p.add_row_fault(index, 3, ROW_BEATS + 2, 1);
+    void'(b.token(per_group(r, 32, 4)));
+
+    // Short rows on four survivors in a row, all of 85 beats and then all of 42, so that each bit of
+    // a row length is seen high and low in every one of the four slots
+    index = b.token(per_group(r, 32, 4));
+    for (int s = 0; s < 4; s++)
+      b.p.add_row_fault(index, s, 85, 1);
+    index = b.token(per_group(r, 32, 4));
+    for (int s = 0; s < 4; s++)
+      b.p.add_row_fault(index, s, 42, 1);
     void'(b.token(per_group(r, 32, 4)));
 
     // Two errors in a row: a missing last flag, then a short packet that is discarded whole. The
@@ -430,6 +452,15 @@ package vffn_scenarios;
     b.set_config(make_config(0, 0, 0, 1, 0));
     fill(gate, up, '{3, 3, 5, 5, 1, 1}, '{1, -1, 1, -1, 1, -1});
     void'(b.crafted(gate, up));
+
+    // shifts of 16 and more that leave nonzero values, so that the top bit of each shift counts
+    b.set_config(make_config(0, 16, 17, 2, 0));
+    fill(gate, up, '{1000000, 600000, 70000, 32768, 98304, 163840},
+                   '{1000000, -1000000, 196608, 131072, -393216, 500000});
+    void'(b.crafted(gate, up));
+    b.set_config(make_config(0, 4, 2, 16, 0));
+    fill(gate, up, '{1600, 2040, 1000, 2048}, '{400, -508, 300, -512});
+    void'(b.crafted(gate, up));
     return b.finish();
   endfunction
 
@@ -473,6 +504,15 @@ package vffn_scenarios;
     b.set_config(b.random_config(1));
     for (int t = 0; t < 2; t++)
       void'(b.token(per_group(r, 64, 2)));
+    epochs.push_back(b.finish());
+
+    // With test_mode high, rst_n acts directly as the internal reset
+    b = new("reset_test_mode", r);
+    b.p.test_mode = 1;
+    b.p.reset_kind = RESET_IN_RESULT;
+    b.p.reset_at = r.range(64, 448);
+    one_then_none(b);
+    void'(b.token(per_group(r, 32, 3)));
     epochs.push_back(b.finish());
 
     // The last epoch starts without a configuration beat, so its first token runs with the reset

@@ -10,6 +10,7 @@ module vffn_tb;
   localparam int IDLE_CYCLES = 20000;
   localparam int ERROR_LIMIT = 5;
   localparam int STRAY = -2;                // row_request while stray row beats are sent
+  localparam int WEIGHT_HOLD_FROM = 1000;   // first beat of a group at which wgt_tready may drop
 
   // PORTS
 
@@ -94,6 +95,12 @@ module vffn_tb;
 
   bit          idle_watch;
   logic [98:0] idle_outputs;
+  bit          row_ready_seen;    // row_tready has risen since the reset
+  int          bubble_window;     // cycles in which row_tready may still drop after a packet
+  bit          bubble_used;
+  int          stall_left;        // cycles of the result stall still to come
+  bit          stall_done;
+  longint      stall_end;
 
   // REPORTING
 
@@ -149,6 +156,12 @@ module vffn_tb;
     req_pending = 0;
     stall = 0;
     latency_wait = 0;
+    row_ready_seen = 0;
+    bubble_window = 0;
+    bubble_used = 0;
+    stall_left = 0;
+    stall_done = 0;
+    stall_end = 0;
   endfunction
 
   // Slots that may still be taken: rows not yet sent in full, and rows sent less than SLOT_HOLD
@@ -216,12 +229,16 @@ module vffn_tb;
   endfunction
 
   // With an empty survivor queue and a free slot, req_valid rises within 8 cycles of the last weight
-  // beat of a group that has a survivor.
+  // beat of a group that has a survivor. A stalled result stream holds slots for longer than
+  // SLOT_HOLD, so the rule rests from the stall until SLOT_HOLD after it.
   function automatic void group_end();
     group_t g;
+    bit slot_known;
+    slot_known = !stall_done || cycle > stall_end + SLOT_HOLD;
     if (groups_done < current.groups.size()) begin
       g = current.groups[groups_done];
-      if (current.latency_rule && g.survivors > 0 && req_count == g.requests_before && busy_slots() < 4) begin
+      if (current.latency_rule && slot_known && g.survivors > 0 && req_count == g.requests_before &&
+          busy_slots() < 4) begin
         latency_wait = 1;
         latency_age = 0;
         latency_group = groups_done;
@@ -233,6 +250,7 @@ module vffn_tb;
 
   function automatic void monitor(bit wgt_hs, bit row_hs, bit req_hs, bit res_hs);
     frame_event_t e;
+    bit discarding;
 
     if ($isunknown({wgt_tready, row_tready, act_tready, req_valid, res_tvalid}))
       fail("unknown value on a ready or valid output");
@@ -263,17 +281,45 @@ module vffn_tb;
     if (req_hs)
       check_request();
 
+    // From a token's second group on, its activation is all in the gate copy and the weight stream
+    // moves one beat a cycle. Only near the end of a group may the block hold it, while the
+    // previous group's survivors are still entering the queue.
+    if (wgt_tvalid === 1'b1 && wgt_tready !== 1'b1 && current.weight_faults.size() == 0 &&
+        groups_done < current.groups.size() && current.groups[groups_done].group > 0 &&
+        wgt_frame.position < WEIGHT_HOLD_FROM)
+      fail($sformatf("wgt_tready low at beat %0d of group %0d (token %0d group %0d)", wgt_frame.position,
+                     groups_done, current.groups[groups_done].token, current.groups[groups_done].group));
+
     // weight groups and row packets, framed as the block frames them
     if (wgt_hs) begin
       e = wgt_frame.beat(wgt_tlast, 0);
       if (e.complete)
         group_end();
     end
+
+    // After its first rise following a reset, row_tready stays high, also while beats are discarded.
+    // It drops for one cycle only after a row packet closed by its last flag on an even beat, which
+    // the bench sees on the second edge after that beat.
+    if (row_tready === 1'b1) begin
+      row_ready_seen = 1;
+    end else if (row_ready_seen) begin
+      if (bubble_window > 0 && !bubble_used)
+        bubble_used = 1;
+      else
+        fail("row_tready low other than in the cycle after a row packet that ended on an even beat");
+    end
+    if (bubble_window > 0)
+      bubble_window--;
     if (row_hs && row_request != STRAY) begin
+      discarding = row_frame.discarding;
       e = row_frame.beat(row_tlast, 0);
       if (e.complete) begin
         rows_done++;
         row_done_cycle.push_back(cycle);
+      end
+      if (e.complete && !discarding && row_tlast && e.beats % 2 == 1) begin
+        bubble_window = 3;
+        bubble_used = 0;
       end
     end
     if (req_count - rows_done > 4)
@@ -387,7 +433,14 @@ module vffn_tb;
     row_tvalid <= row_on;
 
     req_ready <= traffic.percent(current.ready_percent);
-    res_tready <= traffic.percent(current.ready_percent);
+    if (!stall_done && res_token == current.stall_token && res_beat >= current.stall_beat) begin
+      stall_left = current.stall_cycles;
+      stall_done = 1;
+      stall_end = cycle + current.stall_cycles;
+    end
+    res_tready <= traffic.percent(current.ready_percent) && stall_left == 0;
+    if (stall_left > 0)
+      stall_left--;
   endtask
 
   // CLOCK EDGE
@@ -417,7 +470,7 @@ module vffn_tb;
       check_quiet();
       if (release_edge == 1)
         start_epoch();
-      if (release_edge == 2) begin
+      if (release_edge == 2 || test_mode) begin
         reset_edge = 0;
         live = 1;
       end
@@ -441,7 +494,9 @@ module vffn_tb;
     phase = period_ns * (0.1 + 0.8 * real'(traffic.range(0, 1000)) / 1000.0);
     #(phase);
     rst_n = 0;
-    #(period_ns * cycles);
+    #(period_ns);
+    test_mode = next.test_mode;
+    #(period_ns * (cycles - 1));
     rst_n = 1;
   endtask
 
@@ -529,6 +584,12 @@ module vffn_tb;
     latency_wait = 0;
     latency_checks = 0;
     idle_watch = 0;
+    row_ready_seen = 0;
+    bubble_window = 0;
+    bubble_used = 0;
+    stall_left = 0;
+    stall_done = 0;
+    stall_end = 0;
     stall = 0;
     current = null;
     wgt_frame = new(GROUP_BEATS);
