@@ -1,0 +1,60 @@
+SIM ?= poppy
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+FLOW_BUILD ?= build
+CHECK_DIR ?= build/checks
+
+.PHONY: scan-sim xprop-sim
+
+# SCAN SHIFT
+# The final netlist is preferred, the placed one serves before routing. Both need the
+# chain report of the stitch that made them.
+SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_BUILD)/final/vffn.v $(FLOW_BUILD)/place/vffn.v))
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan/stitched.chains.rpt
+SCAN_SIM_DIR = $(CHECK_DIR)/scan_sim
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
+MACRO_MODELS = $(sort $(wildcard models/fake*.sv))
+
+# The kit models only the RVT cells. The LVT and SLVT ones are made from them under their
+# own names, without the clock gates, whose kit model needs its timing checks to move data
+# and is replaced by the project's model.
+$(SCAN_SIM_DIR)/cells.v: $(CELL_MODELS)
+	@mkdir -p $(dir $@)
+	@test -n "$(CELL_MODELS)" || { echo "scan-sim: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	cat $(CELL_MODELS) | sed -e '/^module ICG/,/^endmodule/d' > $@.R
+	for vt in L SL; do sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' $@.R; done > $@.tmp
+	cat $@.R >> $@.tmp
+	rm $@.R
+	mv $@.tmp $@
+
+scan-sim: $(SCAN_SIM_DIR)/cells.v
+	@test -f "$(SCAN_NETLIST)" || { echo "scan-sim: no netlist (SCAN_NETLIST=$(SCAN_NETLIST))"; exit 1; }
+	@test -f "$(SCAN_CHAINS)" || { echo "scan-sim: no chain report (SCAN_CHAINS=$(SCAN_CHAINS))"; exit 1; }
+	@echo "scan shift of $(SCAN_NETLIST) against $(SCAN_CHAINS)"
+	@$(SIM) sim -nospecify --top scan_shift_tb --threads 1 --build-threads 4 \
+	  tests/scan_shift_tb.sv $(SCAN_NETLIST) $(SCAN_SIM_DIR)/cells.v models/ICGx2_ASAP7_75t_L.sv \
+	  $(MACRO_MODELS) +chains=$(SCAN_CHAINS) > $(SCAN_SIM_DIR)/scan_sim.log 2>&1; \
+	  status=$$?; grep -E '^chain |^SCAN|^FATAL|error' $(SCAN_SIM_DIR)/scan_sim.log | uniq; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'SCAN PASS' $(SCAN_SIM_DIR)/scan_sim.log; then \
+	    echo "scan-sim failed with exit $$status, see $(SCAN_SIM_DIR)/scan_sim.log"; exit 1; \
+	  fi
+
+# FOUR-STATE RESET
+# The RTL starts from X, with no random start, so a control register that the reset misses
+# shows as an unknown output. A missed register that only feeds an if condition reads as false
+# there instead, and the run then fails on its traffic count.
+XPROP_RTL ?= $(sort $(wildcard rtl/*.sv))
+XPROP_SIM_DIR = $(CHECK_DIR)/xprop_sim
+XPROP_SEED ?= 1
+
+xprop-sim:
+	@mkdir -p $(XPROP_SIM_DIR)
+	@test -n "$(XPROP_RTL)" || { echo "xprop-sim: no RTL"; exit 1; }
+	@echo "four-state reset run of the RTL in $(dir $(firstword $(XPROP_RTL)))"
+	@$(SIM) sim --top xprop_tb --seed $(XPROP_SEED) --threads 1 --build-threads 4 \
+	  tests/xprop_tb.sv $(XPROP_RTL) $(sort $(wildcard models/*.sv)) +seed=$(XPROP_SEED) \
+	  > $(XPROP_SIM_DIR)/xprop_sim.log 2>&1; \
+	  status=$$?; grep -E '^ERROR|cycles checked|^XPROP|^FATAL' $(XPROP_SIM_DIR)/xprop_sim.log | uniq; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'XPROP PASS' $(XPROP_SIM_DIR)/xprop_sim.log; then \
+	    echo "xprop-sim failed with exit $$status, see $(XPROP_SIM_DIR)/xprop_sim.log"; exit 1; \
+	  fi
