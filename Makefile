@@ -4,6 +4,7 @@ SHELL = /bin/bash
 .PHONY: all ci synth synth-lanes4 equiv-synth equiv-place early bench clean FORCE
 
 include tools/tools.mk
+include tools/sim_checks.mk
 -include tools/sim.mk
 
 RTL = $(sort $(wildcard rtl/*.sv))
@@ -86,8 +87,8 @@ build/signoff/early.pass: build/signoff/early.sha
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DEF)
 	@touch $@
 
-# Mutants join the checks once the bench passes.
-BENCH_CHECKS ?= lock,design,bench
+# Mutants and coverage run with the bench checks on every landing.
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench: build/signoff/bench.pass
 

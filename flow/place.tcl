@@ -32,19 +32,37 @@ foreach line [split $sdc_messages "\n"] {
   }
 }
 
+# Walk back from an endpoint through single-input buffers to the port that drives it.
+proc driving_port {pin_name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match BUF* [$master getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 # Unconstrained endpoints
 # The reset synchronizer's first stage is timed only by the set_max_delay on
 # rst_n, which the timer does not count as a constraint, so the endpoints that
 # rst_n reaches and that have no other start point are left out here.
 check_setup -verbose -unconstrained_endpoints > $reports/unconstrained.rpt
 report_checks -unconstrained -format end -group_path_count 1000 > $reports/unconstrained_paths.rpt
-set reset_bounded {}
-foreach pin [get_pins -quiet [all_fanout -from [get_ports rst_n] -endpoints_only -flat]] {
-  set other_starts [all_fanin -to $pin -startpoints_only -flat]
-  if {[llength $other_starts] == 1} {
-    lappend reset_bounded [get_full_name $pin]
-  }
-}
 set unconstrained [open $reports/unconstrained.rpt]
 set lines {}
 foreach line [split [read $unconstrained] "\n"] {
@@ -52,7 +70,7 @@ foreach line [split [read $unconstrained] "\n"] {
   if {$endpoint eq "" || [string match "Warning: There *unconstrained endpoint*" $endpoint]} {
     continue
   }
-  if {$endpoint in $reset_bounded} {
+  if {[driving_port [string map {"\\" ""} $endpoint]] eq "rst_n"} {
     puts "endpoint $endpoint is bounded by the set_max_delay on rst_n"
     continue
   }
