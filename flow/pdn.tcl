@@ -9,20 +9,26 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 are stacked straight up to the M9 straps, which carry the
-# block's supply pins. The pitch keeps a strap of each net over every macro,
-# the narrowest of which is 8.36 um wide. A stack as wide as its strap closes
-# the vertical tracks of M3, M5 and M7 under the strap at every rail, nearly
-# half of them, and global routing overflowed. So a stack keeps three columns
-# of cuts (0.28 um).
+# Rails on M1 and M2 are joined by a row of V1 cuts along their length, and
+# the M2 rails are stacked straight up to the M9 straps, which carry the
+# block's supply pins. Each V1 of the grid then has M2 on both sides. A stack
+# that starts on M1 leaves its end cuts 2 nm of M2 (the platform's M2_M1 rule),
+# and a signal V1 diagonally next to one breaks the 30 nm corner spacing of cuts
+# without an end-cap. The pitch keeps a strap of each net over every macro, the
+# narrowest of which is 8.36 um wide. A stack as wide as its strap closes the
+# vertical tracks of M3, M5 and M7 under the strap at every rail, nearly half
+# of them, and global routing overflowed. So a stack keeps three columns of
+# cuts (0.28 um).
 set m9_width 1.2
 set m9_pitch 5.4
 set m9_offset 1.0
 
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset
-add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.114 -max_columns 3
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 3
 
 # MACRO GRIDS
 # M5 straps cross every M4 supply pin of a macro and M8 straps join them to
