@@ -1,3 +1,4 @@
+PYTHON_EXE ?= /opt/eda/bin/python3
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC ?= constraints/func.sdc
 FLOW_BUILD ?= build
@@ -68,12 +69,11 @@ check-floorplan: $(PLACE_DIR)/vffn.odb
 	  --chains $(SCAN_DIR)/stitched.chains.rpt $(if $(CELL_AREA),--cell-area $(CELL_AREA))
 
 # PICTURE
-picture: $(PLACE_DIR)/vffn.png
+picture: $(FLOW_BUILD)/final/vffn.png
 
-$(PLACE_DIR)/vffn.png: $(PLACE_DIR)/vffn.odb flow/picture.tcl
-	PICTURE_DEF=$(abspath $(PLACE_DEF)) PICTURE=$(abspath $@) PICTURE_RESOLUTION=0.1 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
-	  || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+# Cells coloured by unit, macros dark, fill and taps left out
+$(FLOW_BUILD)/final/vffn.png: $(FLOW_BUILD)/final/vffn.def flow/picture.py
+	PICTURE_DEF=$< PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/picture.py
 
 CTS_DIR = $(FLOW_BUILD)/cts
 ROUTE_DIR = $(FLOW_BUILD)/route
