@@ -32,31 +32,46 @@ define run_stage
 endef
 
 # FLOORPLAN
-$(FLOORPLAN_DIR)/vffn.odb: $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_SETUP)
+$(eval $(call content_stamp,$(FLOORPLAN_DIR)/inputs.sha,\
+  $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_SETUP),$(CELL_AREA)))
+
+$(FLOORPLAN_DIR)/vffn.odb: $(FLOORPLAN_DIR)/inputs.sha
 	$(call run_stage,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log,\
 	  NETLIST=$(FLOW_NETLIST) CELL_AREA=$(CELL_AREA) OUTPUT=$(FLOORPLAN_DIR)/vffn)
 	@grep '^OUTLINE' $(FLOORPLAN_DIR)/floorplan.log
 
 # SCAN SWAP
-$(SCAN_DIR)/swapped.odb: $(FLOORPLAN_DIR)/vffn.odb flow/scan_swap.tcl $(FLOW_SETUP)
+$(eval $(call content_stamp,$(SCAN_DIR)/swap.sha,\
+  $(FLOORPLAN_DIR)/vffn.odb flow/scan_swap.tcl $(FLOW_SETUP)))
+
+$(SCAN_DIR)/swapped.odb: $(SCAN_DIR)/swap.sha
 	$(call run_stage,flow/scan_swap.tcl,$(SCAN_DIR)/scan_swap.log,\
-	  INPUT_DB=$< OUTPUT=$(SCAN_DIR)/swapped)
+	  INPUT_DB=$(FLOORPLAN_DIR)/vffn.odb OUTPUT=$(SCAN_DIR)/swapped)
 
 # POWER GRID
-$(PDN_DIR)/vffn.odb: $(SCAN_DIR)/swapped.odb flow/pdn.tcl $(FLOW_SETUP)
+$(eval $(call content_stamp,$(PDN_DIR)/inputs.sha,\
+  $(SCAN_DIR)/swapped.odb flow/pdn.tcl $(FLOW_SETUP)))
+
+$(PDN_DIR)/vffn.odb: $(PDN_DIR)/inputs.sha
 	$(call run_stage,flow/pdn.tcl,$(PDN_DIR)/pdn.log,\
-	  INPUT_DB=$< OUTPUT=$(PDN_DIR)/vffn)
+	  INPUT_DB=$(SCAN_DIR)/swapped.odb OUTPUT=$(PDN_DIR)/vffn)
 
 # SCAN STITCH
-$(SCAN_DIR)/stitched.odb: $(PDN_DIR)/vffn.odb flow/scan_stitch.tcl $(FLOW_SETUP)
+$(eval $(call content_stamp,$(SCAN_DIR)/stitch.sha,\
+  $(PDN_DIR)/vffn.odb flow/scan_stitch.tcl $(FLOW_SETUP),$(PLACE_DENSITY)))
+
+$(SCAN_DIR)/stitched.odb: $(SCAN_DIR)/stitch.sha
 	$(call run_stage,flow/scan_stitch.tcl,$(SCAN_DIR)/scan_stitch.log,\
-	  INPUT_DB=$< OUTPUT=$(SCAN_DIR)/stitched PLACE_DENSITY=$(PLACE_DENSITY))
+	  INPUT_DB=$(PDN_DIR)/vffn.odb OUTPUT=$(SCAN_DIR)/stitched PLACE_DENSITY=$(PLACE_DENSITY))
 	@grep '^SCAN' $(SCAN_DIR)/scan_stitch.log
 
 # PLACEMENT
-$(PLACE_DIR)/vffn.odb: $(SCAN_DIR)/stitched.odb flow/place.tcl $(TIMING_SDC) $(FLOW_CORNERS)
+$(eval $(call content_stamp,$(PLACE_DIR)/inputs.sha,\
+  $(SCAN_DIR)/stitched.odb flow/place.tcl $(TIMING_SDC) $(FLOW_CORNERS),$(PLACE_DENSITY)))
+
+$(PLACE_DIR)/vffn.odb: $(PLACE_DIR)/inputs.sha
 	$(call run_stage,flow/place.tcl,$(PLACE_DIR)/place.log,\
-	  INPUT_DB=$< OUTPUT=$(PLACE_DIR)/vffn SDC=$(FLOW_SDC) REPORTS=$(PLACE_DIR)/reports \
+	  INPUT_DB=$(SCAN_DIR)/stitched.odb OUTPUT=$(PLACE_DIR)/vffn SDC=$(FLOW_SDC) REPORTS=$(PLACE_DIR)/reports \
 	  PLACE_DENSITY=$(PLACE_DENSITY))
 	@cat $(PLACE_DIR)/reports/place.rpt
 
