@@ -13,7 +13,8 @@ EDGE_MARGIN = 14.0
 CHANNEL_RANGE = (10.0, 14.0)
 CHAIN_COUNT = 16
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
-GRID_LAYERS = {"M1", "M5", "M8", "M9"}
+# Followpin rails on M1 and M2, macro straps on M5, block straps on M8 and M9
+GRID_LAYERS = {"M1", "M2", "M5", "M8", "M9"}
 
 # wrapper: (orientation, group)
 MACROS = {
