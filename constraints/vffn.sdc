@@ -50,7 +50,11 @@ set east_outputs [get_ports -filter "direction == output" {act_* res_*}]
 set test_outputs [get_ports scan_out*]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+# A timing view of the block is written without the clock's driver, which the view
+# would otherwise count into every arc.
+if {![info exists sdc_timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
 set_load 10 $north_outputs
 set_load 5 $east_outputs
 set_load 10 $test_outputs

@@ -183,3 +183,28 @@ ir-estimate: $(IR_DB)
 	$(call run_stage,flow/ir_estimate.tcl,$(FINAL_DIR)/ir.log,\
 	  INPUT_DB=$(IR_DB) SDC=$(FLOW_SDC) REPORT=$(FINAL_DIR)/reports/ir.rpt)
 	@cat $(FINAL_DIR)/reports/ir.rpt
+
+# HAND-OFF VIEWS
+# GDS, abstract, a timing view per corner, the final netlist, parasitics and constraints.
+HANDOFF_DIR = $(FLOW_BUILD)/handoff
+VIEW_CORNERS = slow typical fast
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_DIR)/vffn.gds
+
+$(eval $(call content_stamp,$(HANDOFF_DIR)/inputs.sha,\
+  $(FINAL_DIR)/vffn.odb $(FINAL_GDS) flow/views.tcl $(FLOW_CORNERS) $(TIMING_SDC)))
+
+$(HANDOFF_DIR)/vffn.gds: $(HANDOFF_DIR)/inputs.sha
+	@rm -rf $(HANDOFF_DIR)/views
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "flow/views.tcl into $(HANDOFF_DIR)/ for the $$corner corner"; \
+	  VIEW_CORNER=$$corner INPUT_DB=$(FINAL_DIR)/vffn.odb SDC=$(FLOW_SDC) SPEF=$(FINAL_DIR)/vffn.spef \
+	    OUTPUT_DIR=$(HANDOFF_DIR)/views $(PNR) flow/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(HANDOFF_DIR)/views/* $(HANDOFF_DIR)/
+	cp $(FINAL_DIR)/vffn.v $(FINAL_DIR)/vffn.spef $(HANDOFF_DIR)/
+	cp $(FINAL_DIR)/vffn.sdc $(HANDOFF_DIR)/vffn_func.sdc
+	cp $(FINAL_GDS) $@
