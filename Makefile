@@ -1,10 +1,11 @@
 SHELL = /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all ci synth synth-lanes4 equiv-synth equiv-place early bench clean FORCE
+.PHONY: all ci signoff synth synth-lanes4 equiv-synth equiv-place early bench clean FORCE
 
 include tools/tools.mk
 include tools/sim_checks.mk
+include tools/power.mk
 -include tools/sim.mk
 
 RTL = $(sort $(wildcard rtl/*.sv))
@@ -33,7 +34,7 @@ SYNTH_INPUTS = $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 PLACE_NETLIST ?= build/place/vffn.v
 PLACE_DEF ?= build/place/vffn.def
 
-all: synth equiv-synth place equiv-place early
+all: handoff picture equiv-synth equiv-place early
 
 ci: bench place equiv-place early check-floorplan
 
@@ -99,6 +100,15 @@ build/signoff/bench.pass: build/signoff/bench.sha
 	@rm -f $@
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/bench
 	@touch $@
+
+# SIGN-OFF OF THE WHOLE BLOCK
+# Every stage from synthesis to GDS with the routed ECO stage, the project's own checks,
+# then the sign-off command. Only SIGNOFF PASS with every own check passing is signed off.
+OWN_CHECKS = clock-report metrics ir-estimate scan-sim xprop-sim power
+
+signoff: gds
+	$(MAKE) $(OWN_CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/vffn
 
 clean:
 	rm -rf $(SYNTH_DIR) build/equiv build/signoff/early.* build/signoff/bench.*
