@@ -242,6 +242,84 @@ The block has full scan in 16 chains, balanced by length and stitched by locatio
 global placement. The scan ports are in the RTL, with ``scan_out`` tied low until
 stitching. No chain ends on the first stage of the reset synchronizer.
 
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle with its long side north, sized for 54% starting
+utilization. Utilization is counted as the floorplanned netlist's standard-cell area,
+with every flop at the area of its scan flop and before taps, clock tree and repair,
+plus the macro area, over the core area. For the frozen RTL:
+
+- cells 5,503.1 um2 (7,995 flops at scan area), macros 4,654.8 um2
+- core = (5,503.1 + 4,654.8) / 0.54 = 18,811 um2
+- height = sqrt(18,811 / 1.6) = 108.4 um, width = 1.6 x 108.4 = 173.5 um
+- snapped to 400 rows of 0.27 um and 3,213 sites of 0.054 um: a core of 173.50 x
+  108.00 um (54.21%), in a die of 174.58 x 109.08 um (19,043 um2) with a margin of two
+  rows
+
+Rows are counted in steps of eight, so that a macro flush with the north edge keeps its
+M4 pins on the M4 tracks.
+
+The arrangement follows the data flow:
+
+- The gate lanes lie in the north-west under their own weight pins, 16 columns of two
+  lanes, column c under the pins of lanes 2c and 2c+1. ``wgt_*`` pins are on the north
+  edge over the west half in lane order, ``req_*`` and ``row_*`` over the east half.
+- The row buffer pairs stand flush with the north edge under the row pins, each pair
+  facing a channel of 12 um (``u_up_buf0`` MY, channel, ``u_up_buf1`` R0, then
+  ``u_dn_buf0`` MY, channel, ``u_dn_buf1`` R0), because the macros' pins are all on their
+  west edge. The pair's write and read registers sit in the channel.
+- The output accumulators stand as two facing pairs on the south edge under the down
+  engine, 14 um from the east edge, so the read-modify-write signals stay local and the
+  drain leaves east. ``act_*`` pins are on the upper east edge and ``res_*`` on the lower.
+- The two activation copies stand back to back near the south centre, the gate copy
+  facing the gate side and the up copy facing the up engine.
+- Macros are flush with an edge or at least 14 um from it, since narrower rows get no
+  tap. Channel rows keep 1.3 um from the macro edges, which is wider than an M9 strap and
+  keeps the grid's M8 to M9 vias of macro and core apart. Each channel gets its own tap
+  column, and the floorplan script fails on any row segment without a tap within 30 um.
+  Soft blockages keep the placer out of the channel mouths.
+- Signals route on M2 to M7 (pins on M1 inside the cells). North pins are on M5 and M7,
+  east pins on M4 and M6, and ``clk``, ``rst_n`` and the scan ports are on the south edge
+  at the west end.
+
+The power grid has M1 and M2 followpin rails joined along every row, via stacks of three
+columns from M2 to straps on M8 and M9, and M5 straps over each macro joining its M4
+supply pins, tied up to M8 and M9. The block's supply pins are its M9 straps. Sign-off
+judges static IR drop from those pins with 3 mW per 256x64 macro and 2 mW per 128x64
+macro added to each macro's Liberty power, so the grid is sized for the sum, with the
+output-accumulator cluster as the worst case (about 7.5 mW per register file).
+
+Timing and power plan
+---------------------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 30 ps of setup and
+10 ps of hold uncertainty. The macros have only a typical timing view, so they carry a 10%
+derate. Every port is registered at the boundary. The port budgets (450 ps north, 380 ps
+east) count from the mean clock arrival at the port registers, so about 520 ps remain
+inside the block for a north input after uncertainty.
+
+Each pipeline stage holds at most one 8x8 product, one 32-bit add or compare, or one
+macro access. The paths that needed pipelining are the gate MAC (product and accumulate
+in separate stages), the activation broadcast (root and eight leaf registers), the
+compare into the priority encoder, the requantizer (two stages), the up engine's adder
+tree, and the read-modify-write add after the register file's read register. The sparse
+engines form each 8x8 product from two nibble partial products in separate stages.
+
+Flops and the clock tree use LVT cells, logic uses RVT and LVT, and SLVT is used only where
+a path needs it, at most 35% of cells. Standard-cell power is measured at full load (the
+``workload`` run), at 10% density and at idle, and both ratios are taken on standard-cell
+power (total less macro power). The gate engine runs at full rate at any density, so the
+10% figure is won in the sparse path, whose lanes and operands hold still while they wait
+for rows.
+
+RTL freeze
+----------
+
+The RTL is frozen at the version that the figures of run R04 come from. A later RTL
+change needs a reason from a report, a review or a failing test, and the outline above is
+derived from the frozen netlist.
+
 Throughput
 ----------
 
@@ -284,3 +362,32 @@ specification, and the self-checking testbench (``vffn_tb``) from the same docum
 independently of the RTL. The bench compares every result beat and flag with the model,
 checks request order, the limit of four outstanding requests, the AXI stability rules on
 the block's outputs and the request-latency rule, and ends with ``BENCH PASS``.
+
+================= ==========================================================================
+run               contents
+================= ==========================================================================
+``workload``      five tokens of 1,024 neurons, 8 survivors in every group, fabric latency
+                  20 to 150 cycles, no backpressure; prints ``FIGURE cycles_per_group``
+``density10``     three tokens of 1,024 neurons at 10% density
+``idle``          one short token, then 20,000 cycles with nothing offered
+``random``        random valid and ready on every port, random configurations, latency up
+                  to 300 cycles (seeds 1 and 2)
+``config_change`` every configuration field changes between back-to-back tokens, one
+                  configuration beat inside an activation packet
+``short_tokens``  back-to-back tokens of 32 and 64 neurons, a long result stall
+``all_survive``   groups in which every neuron survives
+``malformed``     short, long and unterminated packets on all three input streams, stray
+                  row beats, short rows of two lengths, each followed by a clean token
+``arith``         rounding ties, saturation, shifts of 0, 16 to 31, threshold equal to the
+                  gate sum, negative sums, weight -128
+``reset``         resets of exactly 16 cycles in mid-traffic with every valid high, first
+                  access after each reset, first tokens after reset, a test-mode epoch
+``long_token``    one token of 4,096 neurons
+================= ==========================================================================
+
+The project's own checks cover what sign-off does not: a scan shift through all 16
+chains of the routed netlist in shift mode, a four-state run of the RTL in which no
+control output is unknown after reset, clock latency and skew at every corner, the
+utilization, SLVT share and clock-gating share, a static IR estimate, and standard-cell
+power at idle, 10% density and full load. Each of them fails on a missing input or an
+unparsed report and was seen to fail on a bad input.

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow. Setup is at SS and hold at FF, in the functional mode,
+in ps. Area is the standard-cell area of the final or latest netlist, without fill and
+taps. A record exists for each run that decided something. ``signoff.csv`` holds the
+recorded sign-off figures and is written by ``signoff run --record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - netlist
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - router DRC
+     - cell area (um2)
+     - record
+   * - R01
+     - first full RTL
+     - synthesis
+     - +61.6 (synthesis timer)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 4,744
+     - r01_first_synthesis.rst
+   * - R02
+     - 32,850 cells
+     - GDS
+     - +27.2 (estimate)
+     - 0
+     - +6.2
+     - 56
+     - 1,467
+     - n/a
+     - r02_first_route.rst
+   * - R03
+     - 34,382 cells
+     - GDS, layout sign-off
+     - +46.2
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - n/a
+     - r03_clean_route.rst
+   * - R04
+     - 32,945 cells
+     - GDS, full sign-off
+     - +45.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 6,055.6
+     - r04_first_signoff.rst
