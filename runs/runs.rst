@@ -59,3 +59,13 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 6,055.6
      - r04_first_signoff.rst
+   * - R05
+     - 32,945 cells
+     - GDS, ``make signoff`` from a clean checkout: SIGNOFF PASS
+     - +45.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 6,055.6
+     - r05_signoff_pass.rst
