@@ -31,6 +31,10 @@ mode, +1,943 ps and +8.2 ps in shift mode, clock arrival 262 ps with 34 ps of sk
 0.51% IR drop, 99.8% of lines and 98.8% of branches covered, 28 of 30 and 19 of 20
 mutants caught.
 
+The drc check was run again on the same layout with ``--seed 3``, ``4`` and ``5``; each
+draw of 40 windows passed. ``--seed 2`` had passed on a layout built identically from the
+same scripts. How much the draws overlap was not computed.
+
 Not judged here: the drc deck covers 40 of the 198 windows in one draw, and macro power
 and timing come from typical-only views. The three surviving mutants are listed in the
 README.
