@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 66000
 
 [limits]
 ir_drop_pct = 3
@@ -59,3 +59,7 @@ output_ns = [0.0, 0.380]
 [[goal]]
 figure = "bench_cycles_per_group"
 max = 1040
+
+[[goal]]
+figure = "die_area_um2"
+max = 19044
