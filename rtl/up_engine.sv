@@ -118,7 +118,6 @@ module up_engine (
   logic [4:0] tail_up_shift;
   logic [4:0] tail_hid_shift;
   logic [1:0] tail_slot;
-  logic       tail_flag;
 
   // DATAPATH
   logic [7:0][7:0]   up_byte;
@@ -280,7 +279,6 @@ module up_engine (
       tail_up_shift  <= pass_up_shift;
       tail_hid_shift <= pass_hid_shift;
       tail_slot      <= pass_slot;
-      tail_flag      <= slot_flag[pass_slot];
     end
   end
 
@@ -463,13 +461,17 @@ module up_engine (
       hid_end   <= 1'b0;
       hid_value <= hidden;
       hid_slot  <= tail_slot;
-      hid_flag  <= tail_flag;
     end else if (finish_token) begin
       hid_end   <= 1'b1;
       hid_value <= 8'd0;
       hid_slot  <= 2'd0;
-      hid_flag  <= token_flag || head_flag;
     end
+  end
+
+  // The down engine reads the flag only from a token-end entry
+  always_ff @(posedge control_clk) begin
+    if (finish_token)
+      hid_flag <= token_flag || head_flag;
   end
 
 endmodule
