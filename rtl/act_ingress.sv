@@ -64,6 +64,19 @@ module act_ingress (
 
   assign clock_on = region_enable;
 
+  // HANDSHAKE CLOCK
+  // The port clear opens this gate directly, not through the registered region
+  // enable, so the handshake register clears on the first edge after the clear
+  // whatever state the region gate powered up in.
+  logic ready_clk;
+
+  clock_gate u_cg_ready (
+    .clk     (clk),
+    .enable  (rst || port_clear || region_enable),
+    .scan_en (scan_en),
+    .gclk    (ready_clk)
+  );
+
   // INPUT REGISTER
   logic        input_clk;
   logic        in_valid;
@@ -99,7 +112,7 @@ module act_ingress (
   end
 
   // Ready is registered, so it stays low for a cycle after each beat
-  always_ff @(posedge region_clk) begin
+  always_ff @(posedge ready_clk) begin
     if (rst || port_clear)
       act_tready <= 1'b0;
     else

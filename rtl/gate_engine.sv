@@ -64,6 +64,19 @@ module gate_engine (
     .gclk    (region_clk)
   );
 
+  // HANDSHAKE CLOCK
+  // The port clear opens this gate directly, not through the registered region
+  // enable, so the handshake register clears on the first edge after the clear
+  // whatever state the region gate powered up in.
+  logic ready_clk;
+
+  clock_gate u_cg_ready (
+    .clk     (clk),
+    .enable  (rst || port_clear || region_enable),
+    .scan_en (scan_en),
+    .gclk    (ready_clk)
+  );
+
   // CONTROL STATE
   logic [1:0]  mode;
   logic        zero_then_discard;
@@ -174,7 +187,7 @@ module gate_engine (
   end
 
   // PORT AND FRAMING REGISTERS
-  always_ff @(posedge region_clk) begin
+  always_ff @(posedge ready_clk) begin
     if (rst || port_clear) begin
       wgt_tready    <= 1'b0;
       weight_enable <= 1'b0;

@@ -53,6 +53,19 @@ module row_request (
     .gclk    (region_clk)
   );
 
+  // HANDSHAKE CLOCK
+  // The port clear opens this gate directly, not through the registered region
+  // enable, so the handshake register clears on the first edge after the clear
+  // whatever state the region gate powered up in.
+  logic ready_clk;
+
+  clock_gate u_cg_ready (
+    .clk     (clk),
+    .enable  (rst || port_clear || region_enable),
+    .scan_en (scan_en),
+    .gclk    (ready_clk)
+  );
+
   // HEAD
   logic        head_valid;
   logic        head_end;
@@ -105,7 +118,7 @@ module row_request (
   end
 
   // REQUEST PORT
-  always_ff @(posedge region_clk) begin
+  always_ff @(posedge ready_clk) begin
     if (rst || port_clear)
       req_valid <= 1'b0;
     else if (handshake)
