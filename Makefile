@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff synth synth-lanes4 equiv-synth equiv-place early bench clean FORCE
+.PHONY: all ci signoff drc-draws synth synth-lanes4 equiv-synth equiv-place early bench clean FORCE
 
 include tools/tools.mk
 include tools/sim_checks.mk
@@ -109,6 +109,21 @@ OWN_CHECKS = clock-report metrics ir-estimate scan-sim xprop-sim power
 signoff: gds
 	$(MAKE) $(OWN_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/vffn
+
+# DRC DRAWS
+# The drc check runs on a draw of the die's windows. Each seed draws another set on the
+# same GDS, and the count lists the windows that no draw has checked yet.
+DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10
+DRC_JOBS ?= 3
+DRC_FIRST ?= build/signoff/vffn/drc
+
+drc-draws: gds
+	@mkdir -p build/signoff
+	@printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c \
+	  '$(SIGNOFF) run $(SIGNOFF_CONFIG) --only drc --seed SEED -j $(DRC_JOBS) --out build/signoff/drc_seedSEED \
+	  > build/signoff/drc_seedSEED.log 2>&1 || { tail -5 build/signoff/drc_seedSEED.log; exit 1; }'
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(FINAL_DEF) $(wildcard $(DRC_FIRST)) \
+	  $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/drc)
 
 clean:
 	rm -rf $(SYNTH_DIR) build/equiv build/signoff/early.* build/signoff/bench.*
