@@ -3,7 +3,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 FLOW_BUILD ?= build
 CHECK_DIR ?= build/checks
 
-.PHONY: scan-sim xprop-sim
+.PHONY: scan-sim xprop-sim engine-checks
 
 # SCAN SHIFT
 # The final netlist is preferred, the placed one serves before routing. Both need the
@@ -58,3 +58,32 @@ xprop-sim:
 	  if [ $$status -ne 0 ] || ! grep -qx 'XPROP PASS' $(XPROP_SIM_DIR)/xprop_sim.log; then \
 	    echo "xprop-sim failed with exit $$status, see $(XPROP_SIM_DIR)/xprop_sim.log"; exit 1; \
 	  fi
+
+# SPARSE ENGINE CHECKS
+# The bench runs with a second top that watches the up engine's control clock and the
+# held operands of both engines. The bench alone cannot see them, since they change only
+# power.
+ENGINE_RUNS ?= idle density10 workload random
+ENGINE_DIR = $(CHECK_DIR)/engine_checks
+ENGINE_FILES = tb/vffn_model.sv tb/vffn_scenarios.sv tb/vffn_tb.sv $(sort $(wildcard rtl/*.sv)) \
+  $(sort $(wildcard models/*.sv)) tests/engine_checks.sv
+
+engine-checks:
+	@mkdir -p $(ENGINE_DIR)
+	@failed=0; \
+	for run in $(ENGINE_RUNS); do \
+	  log=$(ENGINE_DIR)/$$run.log; \
+	  $(SIM) sim --top vffn_tb --top engine_checks --seed 1 --threads 1 --build-threads 2 \
+	    $(ENGINE_FILES) +test=$$run +period_ns=1 < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E '^engine checks' $$log | sed -e "s/^/$$run: /"; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && grep -qx 'ENGINE CHECKS PASS' $$log \
+	      && ! grep -q 'ENGINE CHECKS FAIL' $$log; then \
+	    echo "PASS $$run"; \
+	  else \
+	    grep -m 3 -E 'ENGINE CHECKS FAIL|BENCH FAIL' $$log; \
+	    echo "FAIL $$run, exit $$status, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
