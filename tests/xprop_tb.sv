@@ -45,6 +45,8 @@ module xprop_tb;
   int cycle;
   int checked;
   int errors;
+  int reset_errors;
+  int release_errors;
   int act_beat;
   int wgt_beat;
   int requests;
@@ -52,56 +54,75 @@ module xprop_tb;
   int row_beat;
   int row_due[$];
   int result_beats;
-  bit act_taken;                // handshakes of the last rising edge
-  bit wgt_taken;
-  bit row_taken;
+  bit released;                 // rst_n has risen after the power-up reset
+  logic act_ready_seen;         // outputs of the previous cycle, which the next edge samples
+  logic wgt_ready_seen;
+  logic row_ready_seen;
+  logic req_valid_seen;
+  logic res_valid_seen;
 
-  function automatic void unknown(string what);
+  // The first ten of each kind are printed
+  function automatic void report(string message, bit in_reset = 0);
     errors++;
-    if (errors <= 10)
-      $display("ERROR cycle %0d after release: %s unknown", cycle, what);
+    if (in_reset ? reset_errors++ < 10 : release_errors++ < 10)
+      $display("ERROR %s", message);
   endfunction
 
   function automatic logic [63:0] random64();
     return {$urandom(), $urandom()};
   endfunction
 
-  // CHECKS AND TRAFFIC
-  // Outputs are sampled on each rising edge from the release of rst_n on, inputs change on the
-  // falling edge.
+  // RESET WINDOW
+  // From the third edge after rst_n falls until two edges after it rises, every ready and
+  // valid output must be a known low.
+  function automatic void check_cleared(int edge_number);
+    string names[5] = '{"wgt_tready", "row_tready", "act_tready", "req_valid", "res_tvalid"};
+    logic [4:0] handshake = {wgt_tready, row_tready, act_tready, req_valid, res_tvalid};
+    foreach (names[i])
+      if (handshake[4 - i] !== 1'b0)
+        report($sformatf("reset edge %0d: %s is %b, not low", edge_number, names[i], handshake[4 - i]), 1);
+  endfunction
 
-  always @(posedge clk) begin
-    if (rst_n === 1'b1) begin
+  // CHECKS AND TRAFFIC
+  // Everything runs on the falling edge, where the registered outputs are settled in a
+  // netlist without delays too. A handshake at a rising edge takes the valid driven then
+  // and the ready seen at the falling edge before it.
+
+  always @(negedge clk) begin
+    bit act_taken;
+    bit wgt_taken;
+    bit row_taken;
+    if (released) begin
       cycle++;
       checked++;
       if ($isunknown(wgt_tready))
-        unknown("wgt_tready");
+        report($sformatf("cycle %0d after release: wgt_tready unknown", cycle));
       if ($isunknown(row_tready))
-        unknown("row_tready");
+        report($sformatf("cycle %0d after release: row_tready unknown", cycle));
       if ($isunknown(act_tready))
-        unknown("act_tready");
+        report($sformatf("cycle %0d after release: act_tready unknown", cycle));
       if ($isunknown(req_valid))
-        unknown("req_valid");
+        report($sformatf("cycle %0d after release: req_valid unknown", cycle));
       if ($isunknown(res_tvalid))
-        unknown("res_tvalid");
+        report($sformatf("cycle %0d after release: res_tvalid unknown", cycle));
       if (req_valid === 1'b1 && $isunknown(req_index))
-        unknown("req_index of a valid request");
+        report($sformatf("cycle %0d after release: req_index of a valid request unknown", cycle));
       if (res_tvalid === 1'b1 && $isunknown({res_tlast, res_tuser}))
-        unknown("res_tlast or res_tuser of a valid beat");
+        report($sformatf("cycle %0d after release: res_tlast or res_tuser of a valid beat unknown", cycle));
 
       // The first down pass of a token only writes, so no result depends on the power-up
       // contents of the output accumulators.
       if (res_tvalid === 1'b1 && $isunknown(res_tdata))
-        unknown("res_tdata of a valid beat");
+        report($sformatf("cycle %0d after release: res_tdata of a valid beat unknown", cycle));
 
-      act_taken = act_tvalid && act_tready === 1'b1;
-      wgt_taken = wgt_tvalid && wgt_tready === 1'b1;
-      row_taken = row_tvalid && row_tready === 1'b1;
+      act_taken = act_tvalid && act_ready_seen === 1'b1;
+      wgt_taken = wgt_tvalid && wgt_ready_seen === 1'b1;
+      row_taken = row_tvalid && row_ready_seen === 1'b1;
       if (act_taken)
         act_beat++;
       if (wgt_taken)
         wgt_beat++;
-      if (req_valid === 1'b1 && req_ready) begin
+      if (req_valid_seen === 1'b1 && req_ready) begin
         requests++;
         row_due.push_back(cycle + 20 + $urandom_range(0, 80));
       end
@@ -113,13 +134,9 @@ module xprop_tb;
           void'(row_due.pop_front());
         end
       end
-      if (res_tvalid === 1'b1 && res_tready)
+      if (res_valid_seen === 1'b1 && res_tready)
         result_beats++;
-    end
-  end
 
-  always @(negedge clk) begin
-    if (rst_n === 1'b1) begin
       // one configuration beat, then the activation packets
       if (!act_tvalid || act_taken) begin
         act_tvalid <= act_beat <= 128 * TOKENS && $urandom_range(0, 99) < 80;
@@ -145,6 +162,11 @@ module xprop_tb;
       req_ready <= $urandom_range(0, 99) < 70;
       res_tready <= $urandom_range(0, 99) < 70;
     end
+    act_ready_seen = act_tready;
+    wgt_ready_seen = wgt_tready;
+    row_ready_seen = row_tready;
+    req_valid_seen = req_valid;
+    res_valid_seen = res_tvalid;
   end
 
   // SEQUENCE
@@ -154,7 +176,7 @@ module xprop_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     clk = 0;
-    rst_n = 0;
+    rst_n = 1;
     wgt_tdata = '0;
     wgt_tvalid = 0;
     wgt_tlast = 0;
@@ -173,24 +195,36 @@ module xprop_tb;
     cycle = 0;
     checked = 0;
     errors = 0;
+    reset_errors = 0;
+    release_errors = 0;
     act_beat = 0;
     wgt_beat = 0;
     requests = 0;
     rows_sent = 0;
     row_beat = 0;
     result_beats = 0;
-    act_taken = 0;
-    wgt_taken = 0;
-    row_taken = 0;
+    released = 0;
 
     fork
       forever #(PERIOD / 2.0) clk = ~clk;
     join_none
 
-    // rst_n rises a quarter cycle after the last of the minimum count of edges
-    repeat (RESET_CYCLES) @(posedge clk);
+    // rst_n falls a quarter cycle in and rises a quarter cycle after the last of the minimum
+    // count of edges. The synchronizer holds the outputs low for two more edges.
     #(PERIOD / 4.0);
-    rst_n = 1;
+    rst_n = 0;
+    for (int edge_number = 1; edge_number <= RESET_CYCLES + 2; edge_number++) begin
+      @(posedge clk);
+      if (edge_number == RESET_CYCLES) begin
+        #(PERIOD / 4.0);
+        rst_n = 1;
+        released = 1;
+      end
+      @(negedge clk);
+      if (edge_number >= 3)
+        check_cleared(edge_number);
+    end
+    $display("reset window checked on edges 3 to %0d", RESET_CYCLES + 2);
 
     while (result_beats < 512 * TOKENS && cycle < CYCLE_LIMIT)
       @(posedge clk);
@@ -199,7 +233,7 @@ module xprop_tb;
     $display("%0d cycles checked: %0d requests, %0d rows, %0d result beats", checked, requests, rows_sent,
              result_beats);
     if (errors > 0)
-      $fatal(1, "XPROP FAIL %0d unknown outputs", errors);
+      $fatal(1, "XPROP FAIL %0d unknown or raised outputs", errors);
     if (result_beats != 512 * TOKENS)
       $fatal(1, "XPROP FAIL %0d result beats of %0d, the traffic did not complete", result_beats,
              512 * TOKENS);
