@@ -3,7 +3,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 FLOW_BUILD ?= build
 CHECK_DIR ?= build/checks
 
-.PHONY: scan-sim xprop-sim engine-checks
+.PHONY: scan-sim xprop-sim xprop-gates xprop-synth xprop-final engine-checks
 
 # SCAN SHIFT
 # The final netlist is preferred, the placed one serves before routing. Both need the
@@ -58,6 +58,36 @@ xprop-sim:
 	  if [ $$status -ne 0 ] || ! grep -qx 'XPROP PASS' $(XPROP_SIM_DIR)/xprop_sim.log; then \
 	    echo "xprop-sim failed with exit $$status, see $(XPROP_SIM_DIR)/xprop_sim.log"; exit 1; \
 	  fi
+
+# FOUR-STATE RESET OF THE NETLISTS
+# The same bench on the synthesized and the final netlist, from unknown flops and
+# memories, with the cell models of the scan simulation. The bench holds scan_en and
+# test_mode at 0. A netlist left over from older RTL is run as it stands, so synthesis
+# must be current.
+XPROP_SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/vffn.v
+XPROP_FINAL_NETLIST ?= $(FLOW_BUILD)/final/vffn.v
+
+# $(1) run name, $(2) netlist
+define xprop_netlist
+@mkdir -p $(XPROP_SIM_DIR)
+@test -f "$(2)" || { echo "xprop-$(1): no netlist $(2)"; exit 1; }
+@echo "four-state reset run of $(2)"
+@$(SIM) sim -nospecify --top xprop_tb --seed $(XPROP_SEED) --threads 1 --build-threads 3 \
+  tests/xprop_tb.sv $(2) $(SCAN_SIM_DIR)/cells.v models/ICGx2_ASAP7_75t_L.sv $(MACRO_MODELS) \
+  +seed=$(XPROP_SEED) > $(XPROP_SIM_DIR)/xprop_$(1).log 2>&1; \
+  status=$$?; grep -E '^ERROR|cycles checked|^XPROP|^FATAL' $(XPROP_SIM_DIR)/xprop_$(1).log | uniq; \
+  if [ $$status -ne 0 ] || ! grep -qx 'XPROP PASS' $(XPROP_SIM_DIR)/xprop_$(1).log; then \
+    echo "xprop-$(1) failed with exit $$status, see $(XPROP_SIM_DIR)/xprop_$(1).log"; exit 1; \
+  fi
+endef
+
+xprop-synth: $(SCAN_SIM_DIR)/cells.v
+	$(call xprop_netlist,synth,$(XPROP_SYNTH_NETLIST))
+
+xprop-final: $(SCAN_SIM_DIR)/cells.v
+	$(call xprop_netlist,final,$(XPROP_FINAL_NETLIST))
+
+xprop-gates: xprop-synth xprop-final
 
 # SPARSE ENGINE CHECKS
 # The bench runs with a second top that watches the up engine's control clock and the
