@@ -117,3 +117,21 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.000]
 output_ns = [0.0, 2.000]
+
+# FAULTS
+
+[[fault]]
+patch = "tests/faults/mutant_pipe_any.patch"
+command = "make engine-checks"
+says = "ENGINE CHECKS FAIL: up engine control clock ran while the engine was idle"
+
+[[fault]]
+patch = "tests/faults/mutant_read_addr.patch"
+command = "make engine-checks"
+says = "ENGINE CHECKS FAIL: down engine accumulator read address moved in a cycle without a read"
+
+[[fault]]
+patch = "tests/faults/handshake_gate_row_request.patch"
+build = "make synth THREADS=3"
+command = "make xprop-synth"
+says = "reset edge 3: req_valid is x, not low"
