@@ -90,30 +90,31 @@ xprop-final: $(SCAN_SIM_DIR)/cells.v
 xprop-gates: xprop-synth xprop-final
 
 # SPARSE ENGINE CHECKS
-# The bench runs with a second top that watches the up engine's control clock and the
-# held operands of both engines. The bench alone cannot see them, since they change only
-# power.
-ENGINE_RUNS ?= idle density10 workload random
+# Every bench run, with a second top that watches the gated clocks and held operands of
+# the sparse engines. The bench alone cannot see them, since they change only power.
+ENGINE_RUNS ?= tb/runs.txt
 ENGINE_DIR = $(CHECK_DIR)/engine_checks
 ENGINE_FILES = tb/vffn_model.sv tb/vffn_scenarios.sv tb/vffn_tb.sv $(sort $(wildcard rtl/*.sv)) \
   $(sort $(wildcard models/*.sv)) tests/engine_checks.sv
 
 engine-checks:
 	@mkdir -p $(ENGINE_DIR)
+	@test -s $(ENGINE_RUNS) || { echo "engine-checks: no runs in $(ENGINE_RUNS)"; exit 1; }
 	@failed=0; \
-	for run in $(ENGINE_RUNS); do \
-	  log=$(ENGINE_DIR)/$$run.log; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
+	  log=$(ENGINE_DIR)/$$name.log; \
 	  $(SIM) sim --top vffn_tb --top engine_checks --seed 1 --threads 1 --build-threads 2 \
-	    $(ENGINE_FILES) +test=$$run +period_ns=1 < /dev/null > $$log 2>&1; \
+	    $(ENGINE_FILES) $$args +period_ns=1 < /dev/null > $$log 2>&1; \
 	  status=$$?; \
-	  grep -E '^engine checks' $$log | sed -e "s/^/$$run: /"; \
+	  grep -E '^engine checks' $$log | sed -e "s/^/$$name: /"; \
 	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && grep -qx 'ENGINE CHECKS PASS' $$log \
 	      && ! grep -q 'ENGINE CHECKS FAIL' $$log; then \
-	    echo "PASS $$run"; \
+	    echo "PASS $$name"; \
 	  else \
 	    grep -m 3 -E 'ENGINE CHECKS FAIL|BENCH FAIL' $$log; \
-	    echo "FAIL $$run, exit $$status, see $$log"; \
+	    echo "FAIL $$name, exit $$status, see $$log"; \
 	    failed=1; \
 	  fi; \
-	done; \
+	done < $(ENGINE_RUNS); \
 	exit $$failed
