@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// Runs beside vffn_tb as a second top and watches the sparse engines from inside.
 module engine_checks;
 
   localparam int REPORT_LIMIT = 5;
