@@ -3,7 +3,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 FLOW_BUILD ?= build
 CHECK_DIR ?= build/checks
 
-.PHONY: scan-sim xprop-sim
+.PHONY: scan-sim xprop-sim xprop-gates xprop-synth xprop-final engine-checks
 
 # SCAN SHIFT
 # The final netlist is preferred, the placed one serves before routing. Both need the
@@ -58,3 +58,63 @@ xprop-sim:
 	  if [ $$status -ne 0 ] || ! grep -qx 'XPROP PASS' $(XPROP_SIM_DIR)/xprop_sim.log; then \
 	    echo "xprop-sim failed with exit $$status, see $(XPROP_SIM_DIR)/xprop_sim.log"; exit 1; \
 	  fi
+
+# FOUR-STATE RESET OF THE NETLISTS
+# The same bench on the synthesized and the final netlist, from unknown flops and
+# memories, with the cell models of the scan simulation. The bench holds scan_en and
+# test_mode at 0. A netlist left over from older RTL is run as it stands, so synthesis
+# must be current.
+XPROP_SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/vffn.v
+XPROP_FINAL_NETLIST ?= $(FLOW_BUILD)/final/vffn.v
+
+# $(1) run name, $(2) netlist
+define xprop_netlist
+@mkdir -p $(XPROP_SIM_DIR)
+@test -f "$(2)" || { echo "xprop-$(1): no netlist $(2)"; exit 1; }
+@echo "four-state reset run of $(2)"
+@$(SIM) sim -nospecify --top xprop_tb --seed $(XPROP_SEED) --threads 1 --build-threads 3 \
+  tests/xprop_tb.sv $(2) $(SCAN_SIM_DIR)/cells.v models/ICGx2_ASAP7_75t_L.sv $(MACRO_MODELS) \
+  +seed=$(XPROP_SEED) > $(XPROP_SIM_DIR)/xprop_$(1).log 2>&1; \
+  status=$$?; grep -E '^ERROR|cycles checked|^XPROP|^FATAL' $(XPROP_SIM_DIR)/xprop_$(1).log | uniq; \
+  if [ $$status -ne 0 ] || ! grep -qx 'XPROP PASS' $(XPROP_SIM_DIR)/xprop_$(1).log; then \
+    echo "xprop-$(1) failed with exit $$status, see $(XPROP_SIM_DIR)/xprop_$(1).log"; exit 1; \
+  fi
+endef
+
+xprop-synth: $(SCAN_SIM_DIR)/cells.v
+	$(call xprop_netlist,synth,$(XPROP_SYNTH_NETLIST))
+
+xprop-final: $(SCAN_SIM_DIR)/cells.v
+	$(call xprop_netlist,final,$(XPROP_FINAL_NETLIST))
+
+xprop-gates: xprop-synth xprop-final
+
+# SPARSE ENGINE CHECKS
+# Every bench run, with a second top that watches the gated clocks and held operands of
+# the sparse engines. The bench alone cannot see them, since they change only power.
+ENGINE_RUNS ?= tb/runs.txt
+ENGINE_DIR = $(CHECK_DIR)/engine_checks
+ENGINE_FILES = tb/vffn_model.sv tb/vffn_scenarios.sv tb/vffn_tb.sv $(sort $(wildcard rtl/*.sv)) \
+  $(sort $(wildcard models/*.sv)) tests/engine_checks.sv
+
+engine-checks:
+	@mkdir -p $(ENGINE_DIR)
+	@test -s $(ENGINE_RUNS) || { echo "engine-checks: no runs in $(ENGINE_RUNS)"; exit 1; }
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
+	  log=$(ENGINE_DIR)/$$name.log; \
+	  $(SIM) sim --top vffn_tb --top engine_checks --seed 1 --threads 1 --build-threads 2 \
+	    $(ENGINE_FILES) $$args +period_ns=1 < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E '^engine checks' $$log | sed -e "s/^/$$name: /"; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && grep -qx 'ENGINE CHECKS PASS' $$log \
+	      && ! grep -q 'ENGINE CHECKS FAIL' $$log; then \
+	    echo "PASS $$name"; \
+	  else \
+	    grep -m 3 -E 'ENGINE CHECKS FAIL|BENCH FAIL' $$log; \
+	    echo "FAIL $$name, exit $$status, see $$log"; \
+	    failed=1; \
+	  fi; \
+	done < $(ENGINE_RUNS); \
+	exit $$failed
