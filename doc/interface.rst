@@ -173,7 +173,8 @@ on clock edges. Number the rising edges after ``rst_n`` falls from 1.
 
 - Transfers may complete on edges 1 to 3. The reset discards them with all other work.
 - From edge 3 on, every ``tready``, ``req_valid`` and ``res_tvalid`` is low, so no transfer
-  completes from edge 4 until the reset ends.
+  completes from edge 4 until the reset ends. This holds from any power-up state, one in
+  which every register of the block is unknown included.
 - The minimum length of a reset is 16 cycles of ``clk`` with the clock running.
 - After ``rst_n`` rises, ready and valid outputs stay low for at least 2 cycles. A sender
   may present data from the first cycle; it is accepted once the matching ready is high.

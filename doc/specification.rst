@@ -217,7 +217,13 @@ Reset
 clock edges. Its output ``port_clear`` clears every handshake output register on the next
 edge, and ``rst``, registered one cycle later, is the synchronous internal reset. No
 handshake output therefore changes between clock edges, and no port accepts a transfer once
-the logic behind it is in reset. Units may register ``rst`` again on the way to distant
+the logic behind it is in reset.
+
+Each handshake output register sits behind a clock gate of its own, whose enable is
+``port_clear``, ``rst`` or the unit's region enable. The port clear reaches that gate
+without a register in between, so the handshake register clears on the edge after the
+clear even when the region gate's enable register powered up unknown or low. The
+gate-level four-state run starts every flop and memory unknown and checks exactly this. Units may register ``rst`` again on the way to distant
 flops. The internal reset is ORed into the enable of every clock gate in front of reset
 flops, so they see clock edges during reset.
 
@@ -386,8 +392,19 @@ run               contents
 ================= ==========================================================================
 
 The project's own checks cover what sign-off does not: a scan shift through all 16
-chains of the routed netlist in shift mode, a four-state run of the RTL in which no
-control output is unknown after reset, clock latency and skew at every corner, the
-utilization, SLVT share and clock-gating share, a static IR estimate, and standard-cell
-power at idle, 10% density and full load. Each of them fails on a missing input or an
-unparsed report and was seen to fail on a bad input.
+chains of the routed netlist in shift mode, a four-state reset run of the RTL and of the
+synthesized and final netlists, clock latency and skew at every corner, the utilization,
+SLVT share and clock-gating share, a static IR estimate, standard-cell power at idle, 10%
+density and full load, and the sparse engine checks. Each of them fails on a missing
+input or an unparsed report, and each has a planted fault in the sign-off configuration
+that it must catch.
+
+The four-state reset run starts every flop and memory unknown, holds ``rst_n`` low for
+the minimum length and requires every handshake output to be a known low from the third
+edge after ``rst_n`` falls until two edges after it rises, and no control output to be
+unknown after reset. The sparse engine checks run beside every bench run and watch what
+the ports cannot show, because it changes only power: the up engine's control clock stops
+when the engine holds no work and runs while a pass or stage is valid, the lane clocks of
+both sparse engines stay still while their pipelines are empty, the accumulator read
+address holds in every cycle without a read, and operand registers change only when their
+stage loads.
