@@ -6,6 +6,9 @@ ordinary operation, limits, errors and mode changes, and the area, timing and po
 budgets. Each finding below has a failing case that could be shown on paper. The fix is in
 the specification, and the last column names the bench run (``+test=NAME``) or flow run
 that covers it. A second reading of the plan later found five more cases (R2-1 to R2-5).
+A reading of the signed-off design at RTL freeze found four more (C1 to C4), of which two
+needed RTL changes: the up engine's per-survivor flag register was removed, and the
+handshake registers of three units got a clock gate of their own.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +148,40 @@ that covers it. A second reading of the plan later found five more cases (R2-1 t
      - The floorplan places a tap column in each channel before placement and fails on
        any usable row segment without a tap in reach.
      - floorplan script's tap check, sign-off ``placement``
+   * - C1
+     - Of the project's own checks only the floorplan check had been seen to reject a bad
+       input. The clock report, the SLVT and clock-gated shares, the IR estimate, the power
+       ratios, the scan shift and the four-state reset run could each have passed a broken
+       design unnoticed.
+     - serious
+     - Each own check has a planted fault in the sign-off configuration (a patch, or a
+       damaged copy of a built file) that it must catch with its own failure message.
+     - sign-off ``faults``
+   * - C2
+     - Three mutants survived the bench. Two change only power (the up engine's control
+       clock held on, and the accumulator read address moving in cycles without a read),
+       so no port shows them. The third sat in the up engine's per-survivor flag, which the
+       down engine never reads, and synthesis kept that register.
+     - serious
+     - The sparse engine checks watch the engines' gated clocks and held operands beside
+       every bench run. The per-survivor flag served no function and was removed, so only
+       the token-end entry carries the flag.
+     - ``make engine-checks``, sign-off ``faults`` (both mutants as patches), ``mutants``
+   * - C3
+     - From an all-unknown start the gate-level reset run saw unknown ``wgt_tready``,
+       ``act_tready`` and ``req_valid`` on edges 3 and 4 after ``rst_n`` fell. Each sat
+       behind its unit's region gate, whose registered enable was unknown until the
+       internal reset reached it, so the stated reset outcome rested on reasoning.
+     - serious
+     - Each handshake register has a clock gate of its own that the port clear opens
+       without a register in between.
+     - ``make xprop-gates`` (synthesized and final netlists), sign-off ``faults`` (the
+       gate reverted in one unit)
+   * - C4
+     - The drc check runs on a draw of 40 of the die's 198 windows and favours windows
+       with many signal wires, so a fault in a sparsely wired window could pass every
+       draw.
+     - minor
+     - None in the design. Further seeded draws run on the release layout, and the windows
+       that they checked are counted.
+     - ``make drc-draws`` (the count is in the release run record)
