@@ -57,7 +57,9 @@ Sign-off passed every check but ``record``::
   FAIL  record       17 of 18 items passed, 0 s
           fail excepted_endpoints: 772, recorded as 766 (within 0.02)
 
-The three new handshake registers and their gates add six endpoints under the reset's
-bounded delay. The figures are recorded again in the next whole run. Of the mutants, the
+Six more endpoints fall under the constraints' exceptions than in R05. Which ones was not
+traced; the three new gates take the port clear, which the test-mode bypass joins to
+``rst_n``, whose path has a bounded delay. The figures are recorded again in the next
+whole run. Of the mutants, the
 ``tail_flag`` survivor is gone with its register, and the other two remain survivors of
 the bench, which the sparse engine checks now catch.
