@@ -185,26 +185,51 @@ ir-estimate: $(IR_DB)
 	@cat $(FINAL_DIR)/reports/ir.rpt
 
 # HAND-OFF VIEWS
-# GDS, abstract, a timing view per corner, the final netlist, parasitics and constraints.
+# GDS, abstract, final netlist, a timing view and parasitics per corner, and the SDC of
+# each mode. VIEW_PROCESSES names the files of VIEW_CORNERS in the same order.
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
+HANDOFF_WORK = $(FLOW_BUILD)/handoff_work
 VIEW_CORNERS = slow typical fast
+VIEW_PROCESSES = ss tt ff
+VIEW_MODES = func shift
+VIEW_FILES = vffn.gds vffn.lef vffn.v $(foreach process,$(VIEW_PROCESSES),vffn_$(process).lib vffn_$(process).spef) \
+  $(foreach mode,$(VIEW_MODES),vffn_$(mode).sdc)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_DIR)/vffn.gds
+handoff: $(HANDOFF_VIEWS)
 
-$(eval $(call content_stamp,$(HANDOFF_DIR)/inputs.sha,\
-  $(FINAL_DIR)/vffn.odb $(FINAL_GDS) flow/views.tcl $(FLOW_CORNERS) $(TIMING_SDC)))
+$(FINAL_DIR)/vffn.v $(FINAL_DIR)/vffn.spef: $(FINAL_DIR)/vffn.odb
 
-$(HANDOFF_DIR)/vffn.gds: $(HANDOFF_DIR)/inputs.sha
-	@rm -rf $(HANDOFF_DIR)/views
+$(eval $(call content_stamp,$(HANDOFF_WORK)/inputs.sha,\
+  $(FINAL_DIR)/vffn.odb $(FINAL_DIR)/vffn.v $(FINAL_DIR)/vffn.spef $(FINAL_GDS) flow/views.tcl flow/mode_sdc.tcl \
+  $(FLOW_CORNERS) $(TIMING_SDC) $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)))
+
+# The kit has one set of RC rules, so the parasitics of every corner are the one
+# extraction of the final stage. Their header names that stage in place of the writer.
+# The hand-off folder holds the views alone, and stamp and logs stay beside it.
+$(HANDOFF_VIEWS) &: $(HANDOFF_WORK)/inputs.sha
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)/logs
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/logs
 	@for corner in $(VIEW_CORNERS); do \
+	  log=$(HANDOFF_WORK)/logs/views_$$corner.log; \
 	  echo "flow/views.tcl into $(HANDOFF_DIR)/ for the $$corner corner"; \
 	  VIEW_CORNER=$$corner INPUT_DB=$(FINAL_DIR)/vffn.odb SDC=$(FLOW_SDC) SPEF=$(FINAL_DIR)/vffn.spef \
-	    OUTPUT_DIR=$(HANDOFF_DIR)/views $(PNR) flow/views.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	    OUTPUT_DIR=$(HANDOFF_DIR) $(PNR) flow/views.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "flow/views.tcl failed, see $$log"; exit 1; }; \
+	  grep '^VIEW' $$log; \
 	done
-	cp $(HANDOFF_DIR)/views/* $(HANDOFF_DIR)/
-	cp $(FINAL_DIR)/vffn.v $(FINAL_DIR)/vffn.spef $(HANDOFF_DIR)/
-	cp $(FINAL_DIR)/vffn.sdc $(HANDOFF_DIR)/vffn_func.sdc
-	cp $(FINAL_GDS) $@
+	@for mode in $(VIEW_MODES); do \
+	  log=$(HANDOFF_WORK)/logs/sdc_$$mode.log; \
+	  echo "flow/mode_sdc.tcl into $(HANDOFF_DIR)/ for the $$mode mode"; \
+	  INPUT_DB=$(FINAL_DIR)/vffn.odb SDC=constraints/$$mode.sdc OUTPUT=$(HANDOFF_DIR)/vffn_$$mode.sdc \
+	    $(PNR) flow/mode_sdc.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; echo "flow/mode_sdc.tcl failed, see $$log"; exit 1; }; \
+	done
+	@for process in $(VIEW_PROCESSES); do \
+	  sed -e '1,20{/^\*PROGRAM /s|.*|*PROGRAM "flow/finish.tcl"|;/^\*VERSION /s|.*|*VERSION ""|}' \
+	    $(FINAL_DIR)/vffn.spef > $(HANDOFF_DIR)/vffn_$$process.spef; \
+	done
+	cp $(FINAL_DIR)/vffn.v $(HANDOFF_DIR)/vffn.v
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/vffn.gds

@@ -1,7 +1,26 @@
 # One corner a session: with several loaded, the fast view takes the slow
 # corner's clock-to-output and would hide hold misses at the chip level.
-set timing_corners [list $::env(VIEW_CORNER)]
+set corner $::env(VIEW_CORNER)
+set timing_corners [list $corner]
 source [file join [file dirname [info script]] corners.tcl]
+
+set output_dir $::env(OUTPUT_DIR)
+file mkdir $output_dir
+
+# The writer puts its own banner on the first line. Each view names this
+# script and its make target there instead.
+proc name_generator {file comment} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set end [string first "\n" $text]
+  if {![string match "*generated-by:*" [string range $text 0 $end]]} {
+    stage_error "$file does not begin with the writer's banner"
+  }
+  set channel [open $file w]
+  puts -nonewline $channel "$comment[string range $text $end end]"
+  close $channel
+}
 
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
@@ -10,14 +29,18 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 
-set corner $::env(VIEW_CORNER)
-set output_dir $::env(OUTPUT_DIR)
-file mkdir $output_dir
-
 # TIMING VIEW
-write_timing_model -library_name vffn_$corner -corner $corner $output_dir/vffn_$corner.lib
+set process [string tolower [dict get $corner_process $corner]]
+set liberty $output_dir/vffn_$process.lib
+write_timing_model -library_name vffn_$process -corner $corner $liberty
+name_generator $liberty "/* Written by flow/views.tcl (make handoff) from the final layout at the $corner corner */"
+
+# Mean clock arrival at the registers, which every arc of the view includes
+set arrival [mean_clock_arrival clk $corner]
+puts [format "VIEW %s insertion %.1f ps" $corner $arrival]
 
 # ABSTRACT
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $output_dir/vffn.lef
+  name_generator $output_dir/vffn.lef "# Written by flow/views.tcl (make handoff) from the final layout"
 }
