@@ -34,7 +34,7 @@ SYNTH_INPUTS = $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 PLACE_NETLIST ?= build/place/vffn.v
 PLACE_DEF ?= build/place/vffn.def
 
-all: handoff picture equiv-synth equiv-place early
+all: handoff check-views picture equiv-synth equiv-place early
 
 ci: bench place equiv-place early check-floorplan
 

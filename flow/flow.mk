@@ -196,7 +196,7 @@ VIEW_FILES = vffn.gds vffn.lef vffn.v $(foreach process,$(VIEW_PROCESSES),vffn_$
   $(foreach mode,$(VIEW_MODES),vffn_$(mode).sdc)
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
 
-.PHONY: handoff
+.PHONY: handoff check-views
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -233,3 +233,36 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_WORK)/inputs.sha
 	done
 	cp $(FINAL_DIR)/vffn.v $(HANDOFF_DIR)/vffn.v
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/vffn.gds
+
+# VIEW CHECK
+# Each view is read by the tool that takes it, against the platform's files, one corner
+# a session. A warning fails the check, except the one that linking again for the second
+# mode's SDC gives (ORD-2100). No view may name one of the tools of tools.mk.
+# VIEW_CHECK_DIR may name a copy of the views.
+VIEW_CHECK_DIR ?= $(HANDOFF_DIR)
+VIEW_CHECK_LOGS = $(HANDOFF_WORK)/check
+TOOL_NAMES = $(notdir $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)))
+
+check-views: handoff
+	@rm -rf $(VIEW_CHECK_LOGS)
+	@mkdir -p $(VIEW_CHECK_LOGS)
+	@for file in $(VIEW_FILES); do \
+	  [ -s $(VIEW_CHECK_DIR)/$$file ] || { echo "check-views: $(VIEW_CHECK_DIR)/$$file is missing or empty"; exit 1; }; \
+	done
+	@for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEW_CHECK_LOGS)/$$corner.log; \
+	  CHECK_CORNER=$$corner VIEWS=$(VIEW_CHECK_DIR) $(PNR) flow/check_views.tcl > $$log 2>&1 \
+	    || { grep -E '^\[ERROR|^Error|^ERROR' $$log | head -5; echo "check-views: the $$corner views do not read, see $$log"; exit 1; }; \
+	  if grep -E '^\[WARNING' $$log | grep -v 'ORD-2100'; then \
+	    echo "check-views: warnings while reading the $$corner views, see $$log"; exit 1; \
+	  fi; \
+	  grep '^VIEWS' $$log; \
+	done
+	@klayout -b -r flow/check_gds.py -rd gds=$(VIEW_CHECK_DIR)/vffn.gds -rd lef=$(VIEW_CHECK_DIR)/vffn.lef \
+	  > $(VIEW_CHECK_LOGS)/gds.log 2>&1 \
+	  || { tail -5 $(VIEW_CHECK_LOGS)/gds.log; echo "check-views: the GDS fails, see $(VIEW_CHECK_LOGS)/gds.log"; exit 1; }
+	@grep '^GDS' $(VIEW_CHECK_LOGS)/gds.log
+	@if grep -l -i -a -E '$(subst $(space),|,$(strip $(TOOL_NAMES)))' $(addprefix $(VIEW_CHECK_DIR)/,$(VIEW_FILES)); then \
+	  echo "check-views: the files above name a tool"; exit 1; \
+	fi
+	@echo "VIEWS PASS"
