@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff synth synth-lanes4 equiv-synth equiv-place early bench clean FORCE
+.PHONY: all ci signoff release views-commit synth synth-lanes4 equiv-synth equiv-place early bench clean FORCE
 
 include tools/tools.mk
 include tools/sim_checks.mk
@@ -106,9 +106,25 @@ build/signoff/bench.pass: build/signoff/bench.sha
 # then the sign-off command. Only SIGNOFF PASS with every own check passing is signed off.
 OWN_CHECKS = clock-report metrics ir-estimate scan-sim xprop-sim power
 
-signoff: gds
+signoff: gds handoff
 	$(MAKE) $(OWN_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/vffn
+
+# RELEASE
+# The same build and checks with the views checked, then the sign-off command's release
+# bars, under which nothing may stay open.
+release: gds handoff check-views
+	$(MAKE) $(OWN_CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out build/signoff/release
+
+# COMMITTED VIEWS
+# The abstract and timing views under views/ are copies of the hand-off views, which
+# sign-off's rebuilt check compares with each new build.
+COMMITTED_VIEWS = vffn.lef $(foreach process,$(VIEW_PROCESSES),vffn_$(process).lib)
+
+views-commit: check-views
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
 
 clean:
 	rm -rf $(SYNTH_DIR) build/equiv build/signoff/early.* build/signoff/bench.*
