@@ -117,3 +117,11 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.000]
 output_ns = [0.0, 2.000]
+
+[[rebuilt]]
+committed = "views/vffn.lef"
+built = "build/handoff/vffn.lef"
+
+[[rebuilt]]
+committed = "views/vffn_*.lib"
+built = "build/handoff/vffn_*.lib"
