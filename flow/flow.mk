@@ -236,9 +236,9 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_WORK)/inputs.sha
 
 # VIEW CHECK
 # Each view is read by the tool that takes it, against the platform's files, one corner
-# a session. A warning fails the check, except the one that linking again for the second
-# mode's SDC gives (ORD-2100). No view may name one of the tools of tools.mk.
-# VIEW_CHECK_DIR may name a copy of the views.
+# a session, and the timing view must meet the port budgets as a cell. A warning fails
+# the check, except the one that linking again gives (ORD-2100). No view may name one of
+# the tools of tools.mk. VIEW_CHECK_DIR may name a copy of the views.
 VIEW_CHECK_DIR ?= $(HANDOFF_DIR)
 VIEW_CHECK_LOGS = $(HANDOFF_WORK)/check
 TOOL_NAMES = $(notdir $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)))
@@ -250,13 +250,16 @@ check-views: handoff
 	  [ -s $(VIEW_CHECK_DIR)/$$file ] || { echo "check-views: $(VIEW_CHECK_DIR)/$$file is missing or empty"; exit 1; }; \
 	done
 	@for corner in $(VIEW_CORNERS); do \
-	  log=$(VIEW_CHECK_LOGS)/$$corner.log; \
-	  CHECK_CORNER=$$corner VIEWS=$(VIEW_CHECK_DIR) $(PNR) flow/check_views.tcl > $$log 2>&1 \
-	    || { grep -E '^\[ERROR|^Error|^ERROR' $$log | head -5; echo "check-views: the $$corner views do not read, see $$log"; exit 1; }; \
-	  if grep -E '^\[WARNING' $$log | grep -v 'ORD-2100'; then \
-	    echo "check-views: warnings while reading the $$corner views, see $$log"; exit 1; \
-	  fi; \
-	  grep '^VIEWS' $$log; \
+	  for script in check_views check_budgets; do \
+	    log=$(VIEW_CHECK_LOGS)/$${script}_$$corner.log; \
+	    CHECK_CORNER=$$corner VIEWS=$(VIEW_CHECK_DIR) WORK=$(VIEW_CHECK_LOGS) SDC=$(FLOW_SDC) \
+	      $(PNR) flow/$$script.tcl > $$log 2>&1 \
+	      || { grep -E '^\[ERROR|^Error|^ERROR' $$log | head -5; echo "check-views: flow/$$script.tcl fails at the $$corner corner, see $$log"; exit 1; }; \
+	    if grep -E '^\[WARNING' $$log | grep -v 'ORD-2100'; then \
+	      echo "check-views: warnings in flow/$$script.tcl at the $$corner corner, see $$log"; exit 1; \
+	    fi; \
+	    grep -E '^(VIEWS|BUDGETS)' $$log; \
+	  done; \
 	done
 	@klayout -b -r flow/check_gds.py -rd gds=$(VIEW_CHECK_DIR)/vffn.gds -rd lef=$(VIEW_CHECK_DIR)/vffn.lef \
 	  > $(VIEW_CHECK_LOGS)/gds.log 2>&1 \
