@@ -1,63 +1,345 @@
 Integration notes
 =================
 
-``vffn`` is delivered as a hard macro with GDS, LEF, Liberty, the final netlist, SPEF and
-the SDC of each mode. These notes cover what the cluster must provide around it.
+``vffn`` is delivered as a hard macro of 174.582 x 109.080 um in the ASAP7 kit, one for
+each FFN slice of the compute cluster. It runs on one clock at 1.0 GHz, takes its supplies
+on M9 straps and has its signal pins on the north, east and south edges. These notes give
+what the cluster needs to place, time, power and test it. What is seen at the ports is in
+the interface note.
+
+Hand-off views
+--------------
+
+``make`` writes the views into ``build/handoff/`` from the final layout and then reads
+every one of them back (``make check-views``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - file
+     - corner or mode
+     - how it is built
+   * - ``vffn.gds``
+     -
+     - final DEF merged with the kit's cell layouts by ``flow/gds.py``
+   * - ``vffn.lef``
+     -
+     - abstract of the final layout, by ``flow/views.tcl``
+   * - ``vffn.v``
+     -
+     - final netlist, taps and fillers left out
+   * - ``vffn_ss.lib``
+     - SS, 0.63 V, 100 C
+     - timing model of the final layout, by ``flow/views.tcl``
+   * - ``vffn_tt.lib``
+     - TT, 0.70 V, 25 C
+     - timing model, as for SS
+   * - ``vffn_ff.lib``
+     - FF, 0.77 V, 0 C
+     - timing model, as for SS
+   * - ``vffn_ss.spef``, ``vffn_tt.spef``, ``vffn_ff.spef``
+     - SS, TT, FF
+     - one extraction of the final layout, copied for each corner
+   * - ``vffn_func.sdc``
+     - func, 1.0 ns
+     - ``constraints/func.sdc`` as read on the final layout, by ``flow/mode_sdc.tcl``
+   * - ``vffn_shift.sdc``
+     - shift, 5.0 ns
+     - ``constraints/shift.sdc``, as for func
+
+We made the views as follows:
+
+- The abstract blocks M1 to M9 and the implant layers over the whole die, so the chip
+  routes nothing across the block and reaches it only at its pins, the signal pins on
+  the edges and the M9 supply straps.
+- Each timing model is written in a router session that loads the libraries of its own
+  corner alone, because with several corners loaded the fast model took the slow
+  corner's clock-to-output. The session reads the final database, its parasitics and
+  the functional SDC without the driving cell of ``clk``, which the model would otherwise
+  count into every arc.
+- The kit has one set of RC rules, so the three SPEF files hold the same extraction,
+  made with those rules at the end of the flow. They carry the corner in their name only
+  so that each corner's setup reads a file of its own.
+- The SDC of each mode is written by the router after reading the mode's constraints on
+  the final database. The port delays stand against the clock pin of the register whose
+  arrival is nearest the mean (``-reference_pin``), and the drivers name their cell
+  without a library, so the files need nothing beyond the netlist and serve every
+  corner. They time the block flat with ``vffn.v`` and its SPEF.
+- The GDS contains the kit's standard cells. The ten memories are empty cells named
+  ``fakeram7_128x64``, ``fakeram_256x64`` and ``fakeregfile_128x64``, because the kit's
+  memories have no layout, and the chip's merge must take them as black boxes too.
+- The first line of every text view names the script and make target that wrote it.
+  ``views/`` holds copies of the abstract and the three timing models, which
+  ``make views-commit`` refreshes from ``build/handoff/``. Sign-off's rebuilt check
+  compares them with every new build.
+
+``make check-views`` reads each corner in a router session of its own. The abstract and
+the timing model are read beside the platform's files, the netlist is linked against
+them, the corner's SPEF and the SDC of both modes are read on it, and the abstract, the
+Liberty cell and the netlist must agree on all 576 signal pins. KLayout then reads the
+GDS, which must hold the top cell ``vffn`` on the abstract's outline. A missing or empty
+file, an error, a warning or a view that names one of the flow's tools fails the target.
+
+Timing views
+------------
+
+Each Liberty file holds one cell, ``vffn``, in functional mode. ``scan_en`` and
+``test_mode`` are held at 0 there and have no arcs. The cell has:
+
+- setup and hold checks of every input against the rising edge of ``clk``,
+- two clock-to-output arcs for every output, of which the one with an ``sdf_cond`` holds
+  the early times,
+- the minimum period and pulse widths of ``clk``,
+- the delay from the ``clk`` pin to the registers, as ``min_clock_tree_path`` and
+  ``max_clock_tree_path``,
+- pin capacitances and the limits on transition and load.
+
+It has no power data, for which the figures under Power stand in. Its area (10,534 um2)
+is that of the cells and memories, and the outline comes from the abstract.
+
+Every arc is timed from the ``clk`` pin, so it includes the block's own clock insertion
+delay. An output arc is about that much longer than the path from the register, and an
+input's setup about that much shorter. The block was closed with the north budget of
+450 ps and the east budget of 380 ps counted from the mean clock arrival at its
+registers, not from the pin. A timer that reads the clock tree tables, as OpenSTA does,
+places the block's registers on the ideal clock edge, and the budgets then apply as the
+block was closed to them. ``make check-views`` times each model so, as one cell of a
+wrapper with the block's functional SDC and an ideal clock, and fails on any negative
+slack at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - minimum period
+     - clock tree delay, min and max
+     - mean arrival at the registers
+     - worst port slack, setup and hold
+   * - SS
+     - 948.7 ps
+     - 211.8 and 277.4 ps
+     - 248.9 ps
+     - 240.3 and 84.3 ps
+   * - TT
+     - 681.3 ps
+     - 160.4 and 206.7 ps
+     - 184.7 ps
+     - 323.6 and 54.6 ps
+   * - FF
+     - 540.3 ps
+     - 130.3 and 166.2 ps
+     - 148.2 ps
+     - 360.0 and 37.7 ps
+
+The clock tree delays are read at a 20 ps edge on ``clk``. The mean arrival is the one
+that the view's session finds for the SDC's port delays.
+
+With a propagated clock, the chip's tree must take ``clk`` as a sink with the model's
+clock tree delay inside it, so that the block's registers are balanced with those of the
+memory fabric and the vector unit. A tree that balances the ``clk`` pin itself with those
+registers makes the block's registers about 250 ps late at SS, which the budgets do not
+cover.
 
 Clock
 -----
 
-- ``clk`` enters at the south-west corner of the block, where the cluster spine lands.
-  The block's own tree takes at most 350 ps of insertion delay from that pin, with at most
-  80 ps of skew, at every corner.
-- The port budgets count from the mean clock arrival at the port registers. The cluster
-  must deliver ``clk`` to the block pin with the same latency that it uses for the fabric
-  and the vector unit, less that mean arrival.
+- ``clk`` enters on M5 at x = 1.79 um on the south edge, at the south-west corner where
+  the cluster spine lands.
+- The block's own tree takes at most 350 ps of insertion delay from that pin, with at most
+  80 ps of skew, at every corner. The routed layout has 229.8 to 291.7 ps at SS.
 - In scan shift, ``clk`` runs at 200 MHz with ``scan_en`` and ``test_mode`` high.
 
-Ports and budgets
------------------
+Pins
+----
 
-================================= ====== ====================================
-ports                             edge   delay outside the block (in and out)
-================================= ====== ====================================
-``wgt_*``, ``row_*``, ``req_*``   north  450 ps
-``act_*``, ``res_*``              east   380 ps
-``clk``, ``rst_n``, scan ports    south  (scan ports in shift mode only)
-================================= ====== ====================================
+Pins sit on the die edge, at y = 109.08 um on the north edge, x = 174.58 um on the east
+edge and y = 0 on the south edge. The table gives the span of each group along its edge.
+Buses alternate between their two layers bit by bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layers
+     - span (um)
+     - delay outside the block
+   * - ``wgt_tdata[255:0]``, ``wgt_tvalid``, ``wgt_tlast``, ``wgt_tready``
+     - north
+     - M5, M7
+     - x = 0.68 to 84.40
+     - 450 ps
+   * - ``req_index[11:0]``, ``req_valid``, ``req_ready``
+     - north
+     - M5, M7
+     - x = 84.88 to 91.36
+     - 450 ps
+   * - ``row_tvalid``, ``row_tlast``, ``row_tready``, ``row_tdata[127:0]``
+     - north
+     - M5, M7
+     - x = 91.86 to 170.70
+     - 450 ps
+   * - ``act_tdata[63:0]``, ``act_tuser``, ``act_tvalid``, ``act_tlast``, ``act_tready``
+     - east
+     - M4, M6
+     - y = 54.92 to 105.17
+     - 380 ps
+   * - ``res_tdata[63:0]``, ``res_tuser``, ``res_tvalid``, ``res_tlast``, ``res_tready``
+     - east
+     - M4, M6
+     - y = 3.90 to 54.16
+     - 380 ps
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - south
+     - M5, M7
+     - x = 1.79 to 3.28
+     -
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south
+     - M5 (in), M7 (out)
+     - x = 3.80 to 19.28
+     - shift mode only
 
 Inputs are timed with a BUFx4 driver of the flop Vt, outputs with 10 fF of load on the
-north edge and 5 fF on the east edge. Every port is registered inside the block.
+north edge and 5 fF on the east edge. Every port is registered inside the block. The
+port budgets count from the mean clock arrival at the port registers, so the cluster must
+deliver ``clk`` to the block pin earlier than to the fabric and the vector unit by that
+mean arrival.
 
 Reset
 -----
 
-- ``rst_n`` is asynchronous to ``clk`` and is synchronized inside the block, in assertion
-  and release. It must stay low for at least 16 cycles with ``clk`` running.
-- No handshake output of the block changes between clock edges. Transfers may complete
-  on the first three edges after ``rst_n`` falls and are then discarded.
-- The memory fabric's return path must be reset with the block, so that no row arrives
-  after a reset for a request made before it. A row beat that arrives with no request
-  outstanding is discarded.
-- The vector unit must take the same reset, because a result stream cut by the reset ends
-  without ``res_tlast``.
+The reset sequence is that of the interface note's Reset section:
+
+1. ``rst_n`` falls at any time, with ``clk`` running. It is synchronized inside the
+   block in assertion and release.
+2. Transfers may complete on the first three rising edges after the fall and are then
+   discarded. From the third edge on, every ``tready``, ``req_valid`` and ``res_tvalid``
+   is low.
+3. ``rst_n`` stays low for at least 16 cycles of ``clk``.
+4. After ``rst_n`` rises, the ready and valid outputs stay low for at least 2 cycles. A
+   sender may present data from the first cycle.
+
+The memory fabric's return path must be reset with the block, so that no row arrives
+after a reset for a request made before it. A row beat that arrives with no request
+outstanding is discarded. The vector unit must take the same reset, because a result
+stream cut by the reset ends without ``res_tlast``. In ``test_mode`` the synchronizer is
+bypassed and ``rst_n`` drives the internal reset directly.
 
 Power
 -----
 
-- The block's supply pins are its M9 straps (``VDD`` and ``VSS``), where the chip grid
-  joins it. Signals use M1 to M7 and the block's grid uses M8 and M9.
-- Static IR drop inside the block is held to 3% per rail, with 3 mW added for each
-  256x64 macro and 2 mW for each 128x64 macro on top of their Liberty power. The chip grid
-  must keep its own drop at the block's straps within the part of the budget that the
-  chip leaves for that level, since the two drops add.
+The block's supply pins are its M9 straps, where the chip grid joins it. Signals use M1
+to M7 and the block's own grid uses M8 and M9. The straps run upright over the full
+height of the die (y = 0.5 to 108.6 um), and the two rails alternate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width
+     - pitch
+     - first strap, left edge
+   * - ``VDD``
+     - M9
+     - 32
+     - 1.2 um
+     - 5.4 um
+     - x = 3.64 um
+   * - ``VSS``
+     - M9
+     - 32
+     - 1.2 um
+     - 5.4 um
+     - x = 0.94 um
+
+At full load the block draws 79.6 mW at TT and 0.7 V by sign-off's power check, which
+adds 3 mW for each 256x64 memory and 2 mW for each 128x64 memory to their Liberty power.
+That is 114 mA on each rail, into ``VDD`` and out of ``VSS``.
+
+The static IR drop limit of 3% per rail covers the chip's grid and the block's together,
+since their drops add. The block's own drop was measured with every strap held at the
+supply, and the chip grid must therefore join all 32 straps of each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - static drop inside the block
+     - ``VDD``
+     - ``VSS``
+   * - sign-off ir, at the workload's power
+     - 0.51%
+     - 0.41%
+   * - ``make ir-estimate``, activity 0.2, memories clocked every cycle
+     - 0.65%
+     - 0.57%
+
+We allot the block 0.7% per rail, above both figures. The chip's grid must hold its own
+drop from the bumps to the block's straps within the remaining 2.3% (16 mV at 0.7 V).
+
+The power figures come from ``make power`` on the routed netlist with its extracted
+parasitics, at TT (0.7 V, 25 C) and 1.0 GHz. Activity comes from the testbench runs named
+below, in the window that each run marks, without glitches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - testbench run
+     - cycles
+     - standard cells
+     - memories
+     - total
+   * - full load (25% density)
+     - ``workload``
+     - 99,483
+     - 20.07 mW
+     - 36.38 mW
+     - 56.45 mW
+   * - 10% density
+     - ``density10``
+     - 32,800
+     - 14.79 mW
+     - 14.97 mW
+     - 29.76 mW
+   * - idle
+     - ``idle``
+     - 20,000
+     - 0.38 mW
+     - 1.29 mW
+     - 1.66 mW
+
+Standard-cell power at idle is 1.9% of that at full load, and at 10% density 73.7%. The
+memories have typical-only views with power from their Liberty alone, so the memory
+column and the totals are estimates. The standard-cell column is not.
 
 Test
 ----
 
-- Full scan in 16 chains, ``scan_in[i]`` to ``scan_out[i]``, shifted with ``scan_en`` and
-  ``test_mode`` high. ASAP7's scan flop has only an inverted output, so the data of a chain
-  is inverted at some flops; the chain order and polarity are in the scan report of the
-  flow.
-- In ``test_mode`` the reset synchronizer is bypassed and ``rst_n`` drives the internal
-  reset.
+The block has full scan in 16 chains of 7,994 flops, shifted with ``scan_en`` and
+``test_mode`` high. Every clock gate passes the clock while ``scan_en`` is high, and the
+reset synchronizer is bypassed in ``test_mode``. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 9
+     - 500
+     - true
+   * - 10 to 15
+     - 499
+     - inverted
+
+ASAP7's scan flop (``SDFHx1``) has only an inverted output, so every flop inverts the
+chain. A bit shifted in reaches the flop at position p (counted from ``scan_in``, first
+flop 0) inverted p times, and the state of that flop leaves at ``scan_out`` inverted
+n - p times in a chain of n flops. A chain of even length therefore returns its input
+true, and one of odd length inverted. The stitch report of the flow lists every chain's
+flops in order with their positions.
