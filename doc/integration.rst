@@ -256,7 +256,7 @@ height of the die (y = 0.5 to 108.6 um), and the two rails alternate.
      - 5.4 um
      - x = 0.94 um
 
-At full load the block draws 79.6 mW at TT and 0.7 V by sign-off's power check, which
+At full load the block draws 79.5 mW at TT and 0.7 V by sign-off's power check, which
 adds 3 mW for each 256x64 memory and 2 mW for each 128x64 memory to their Liberty power.
 That is 114 mA on each rail, into ``VDD`` and out of ``VSS``.
 
@@ -271,7 +271,7 @@ supply, and the chip grid must therefore join all 32 straps of each rail.
      - ``VDD``
      - ``VSS``
    * - sign-off ir, at the workload's power
-     - 0.51%
+     - 0.48%
      - 0.41%
    * - ``make ir-estimate``, activity 0.2, memories clocked every cycle
      - 0.65%
