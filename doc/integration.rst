@@ -132,8 +132,9 @@ slack at the ports.
      - 148.2 ps
      - 360.0 and 37.7 ps
 
-The clock tree delays are read at a 20 ps edge on ``clk``. The mean arrival is the one
-that the view's session finds for the SDC's port delays.
+The clock tree delays are read at a 20 ps edge on ``clk``. The mean arrival is that of
+the view's own session, with the final parasitics, and is printed when the view is
+written.
 
 With a propagated clock, the chip's tree must take ``clk`` as a sink with the model's
 clock tree delay inside it, so that the block's registers are balanced with those of the
