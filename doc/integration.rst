@@ -69,8 +69,8 @@ We made the views as follows:
 - The GDS contains the kit's standard cells. The ten memories are empty cells named
   ``fakeram7_128x64``, ``fakeram_256x64`` and ``fakeregfile_128x64``, because the kit's
   memories have no layout, and the chip's merge must take them as black boxes too.
-- The first line of every text view names the script and make target that wrote it.
-  ``views/`` holds copies of the abstract and the three timing models, which
+- The first line of the abstract, the timing models and the SDC files names the script
+  and make target that wrote them. ``views/`` holds copies of the abstract and the three timing models, which
   ``make views-commit`` refreshes from ``build/handoff/``. Sign-off's rebuilt check
   compares them with every new build.
 
@@ -79,7 +79,8 @@ the timing model are read beside the platform's files, the netlist is linked aga
 them, the corner's SPEF and the SDC of both modes are read on it, and the abstract, the
 Liberty cell and the netlist must agree on all 576 signal pins. KLayout then reads the
 GDS, which must hold the top cell ``vffn`` on the abstract's outline. A missing or empty
-file, an error, a warning or a view that names one of the flow's tools fails the target.
+file, an error, a warning other than the one that linking a second time gives, or a
+view that names one of the flow's tools fails the target.
 
 Timing views
 ------------
