@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff drc-draws synth synth-lanes4 equiv-synth equiv-place early bench clean FORCE
+.PHONY: all ci signoff release views-commit drc-draws synth synth-lanes4 equiv-synth equiv-place early bench clean FORCE
 
 include tools/tools.mk
 include tools/sim_checks.mk
@@ -34,7 +34,7 @@ SYNTH_INPUTS = $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 PLACE_NETLIST ?= build/place/vffn.v
 PLACE_DEF ?= build/place/vffn.def
 
-all: handoff picture equiv-synth equiv-place early
+all: handoff check-views picture equiv-synth equiv-place early
 
 ci: bench place equiv-place early check-floorplan
 
@@ -106,9 +106,25 @@ build/signoff/bench.pass: build/signoff/bench.sha
 # then the sign-off command. Only SIGNOFF PASS with every own check passing is signed off.
 OWN_CHECKS = clock-report metrics ir-estimate scan-sim xprop-sim xprop-gates engine-checks power
 
-signoff: gds
+signoff: gds handoff check-views
 	$(MAKE) $(OWN_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/vffn
+
+# RELEASE
+# The same build and checks with the views checked, then the sign-off command's release
+# bars, under which nothing may stay open.
+release: gds handoff check-views
+	$(MAKE) $(OWN_CHECKS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out build/signoff/release
+
+# COMMITTED VIEWS
+# The abstract and timing views under views/ are copies of the hand-off views, which
+# sign-off's rebuilt check compares with each new build.
+COMMITTED_VIEWS = vffn.lef $(foreach process,$(VIEW_PROCESSES),vffn_$(process).lib)
+
+views-commit: check-views
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
 
 # DRC DRAWS
 # The drc check runs on a draw of the die's windows. Each seed draws another set on the
