@@ -165,24 +165,47 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha
 	@tail -n 3 $(FINAL_DIR)/gds.log
 
 # MEASUREMENTS
-# Each runs on every call and fails on a target that is missed.
+# Each runs on every call and fails on a target that is missed. They measure the
+# files as they stand: a missing input stops them, and none of them starts the flow,
+# because a copy of the build whose file dates moved would otherwise rebuild stages.
 MEASURE_DB ?= $(FINAL_DIR)/vffn.odb
 IR_DB ?= $(FINAL_DIR)/vffn.odb
 
-clock-report: $(MEASURE_DB)
+# $(1) target, $(2) files
+define need_inputs
+@for file in $(2); do \
+  test -s $$file || { echo "$(1): missing input $$file"; exit 1; }; \
+done
+endef
+
+clock-report:
+	$(call need_inputs,$@,$(MEASURE_DB) $(FLOW_SDC))
 	$(call run_stage,flow/clock_report.tcl,$(FINAL_DIR)/clock_report.log,\
 	  INPUT_DB=$(MEASURE_DB) SDC=$(FLOW_SDC) REPORT=$(FINAL_DIR)/reports/clock.rpt)
 	@cat $(FINAL_DIR)/reports/clock.rpt
 
-metrics: $(MEASURE_DB)
+metrics:
+	$(call need_inputs,$@,$(MEASURE_DB))
 	$(call run_stage,flow/design_metrics.tcl,$(FINAL_DIR)/metrics.log,\
 	  INPUT_DB=$(MEASURE_DB) REPORT=$(FINAL_DIR)/reports/metrics.rpt)
 	@cat $(FINAL_DIR)/reports/metrics.rpt
 
-ir-estimate: $(IR_DB)
+ir-estimate:
+	$(call need_inputs,$@,$(IR_DB) $(FLOW_SDC))
 	$(call run_stage,flow/ir_estimate.tcl,$(FINAL_DIR)/ir.log,\
 	  INPUT_DB=$(IR_DB) SDC=$(FLOW_SDC) REPORT=$(FINAL_DIR)/reports/ir.rpt)
 	@cat $(FINAL_DIR)/reports/ir.rpt
+
+# DAMAGED DATABASE
+# For the fault check of sign-off only: a script of tests/faults rewrites the measured
+# database in place, in the check's own copy of the project.
+.PHONY: damage-db
+
+damage-db:
+	@test -f "$(DAMAGE)" || { echo "damage-db: no script DAMAGE=$(DAMAGE)"; exit 1; }
+	$(call need_inputs,$@,$(MEASURE_DB))
+	$(call run_stage,$(DAMAGE),$(FINAL_DIR)/damage.log,INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(MEASURE_DB))
+	@grep '^FAULT' $(FINAL_DIR)/damage.log
 
 # HAND-OFF VIEWS
 # GDS, abstract, a timing view per corner, the final netlist, parasitics and constraints.
