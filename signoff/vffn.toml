@@ -117,3 +117,54 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.000]
 output_ns = [0.0, 2.000]
+
+# FAULTS
+# One flop of the reset synchronizer clocked through three added buffers
+[[fault]]
+name = "clock_skew"
+build = "make -s damage-db DAMAGE=tests/faults/clock_skew.tcl THREADS=1"
+command = "make -s clock-report THREADS=1"
+says = "FAIL skew"
+release = true
+needs = ["build/final/vffn.odb"]
+
+# The gate engine's cells on their SLVT twins
+[[fault]]
+name = "slvt_share"
+build = "make -s damage-db DAMAGE=tests/faults/slvt_swap.tcl THREADS=1"
+command = "make -s metrics THREADS=1"
+says = "FAIL SLVT share"
+release = true
+needs = ["build/final/vffn.odb"]
+
+# The gate lanes' flops on the root clock
+[[fault]]
+name = "ungated_flops"
+build = "make -s damage-db DAMAGE=tests/faults/ungated_flops.tcl THREADS=1"
+command = "make -s metrics THREADS=1"
+says = "FAIL clock-gated share"
+release = true
+needs = ["build/final/vffn.odb"]
+
+# Most VDD via stacks from the rails to M9 removed
+[[fault]]
+name = "ir_vias"
+build = "make -s damage-db DAMAGE=tests/faults/ir_vias.tcl THREADS=1"
+command = "make -s ir-estimate THREADS=1"
+says = "FAIL VDD drop"
+release = true
+needs = ["build/final/vffn.odb"]
+
+# One scan input moved past its neighbour in chain 3
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_chain.py build/final/vffn.v build/scan/stitched.chains.rpt"
+command = "make -s scan-sim"
+says = "SCAN FAIL"
+release = true
+needs = ["build/final/vffn.v", "build/scan/stitched.chains.rpt"]
+
+[[fault]]
+patch = "tests/faults/req_valid_reset.patch"
+command = "make -s xprop-sim"
+says = "XPROP FAIL"
