@@ -168,3 +168,21 @@ needs = ["build/final/vffn.v", "build/scan/stitched.chains.rpt"]
 patch = "tests/faults/req_valid_reset.patch"
 command = "make -s xprop-sim"
 says = "XPROP FAIL"
+
+# Every clock gate of the sparse engines and their buffers held open by its test
+# enable, but the up accumulator's, whose register needs it
+[[fault]]
+name = "sparse_gates_open"
+build = "python3 tests/faults/open_gates.py build/final/vffn.v u_up_engine.u_cg_control.u_icg u_up_engine.u_cg_region.u_icg u_up_engine.u_cg_partial.u_icg 'u_up_engine.u_cg_tree_?.u_icg' u_up_engine.u_cg_hidden.u_icg 'u_down_engine.*' u_row_buffer.u_cg_region.u_icg 'u_up_buf?.*' 'u_dn_buf?.*' 'u_act_up.*'"
+command = "make -s power THREADS=1"
+says = "FAIL 10% density is"
+release = true
+needs = ["build/final/vffn.v", "build/final/vffn.odb", "build/final/vffn.spef"]
+
+[[fault]]
+patch = "tests/faults/idle_gates_open.patch"
+build = "python3 tests/faults/kept_shut.py build/final/vffn.v build/scan/stitched.chains.rpt build/power/kept_shut.txt"
+command = "make -s power THREADS=1"
+says = "FAIL idle is"
+release = true
+needs = ["build/final/vffn.v", "build/final/vffn.odb", "build/final/vffn.spef"]
