@@ -164,6 +164,7 @@ says = "SCAN FAIL"
 release = true
 needs = ["build/final/vffn.v", "build/scan/stitched.chains.rpt"]
 
+# The request valid register without its reset
 [[fault]]
 patch = "tests/faults/req_valid_reset.patch"
 command = "make -s xprop-sim"
@@ -179,6 +180,8 @@ says = "FAIL 10% density is"
 release = true
 needs = ["build/final/vffn.v", "build/final/vffn.odb", "build/final/vffn.spef"]
 
+# Clock gates held open through the idle window, but those of the port registers and
+# chain ends, which the bench watches while idle
 [[fault]]
 patch = "tests/faults/idle_gates_open.patch"
 build = "python3 tests/faults/kept_shut.py build/final/vffn.v build/scan/stitched.chains.rpt build/power/kept_shut.txt"

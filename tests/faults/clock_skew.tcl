@@ -2,8 +2,8 @@ read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 
 # DELAY CHAIN
-# The first flop of the reset synchronizer is moved behind three added buffers on its
-# own branch, so it is clocked far later than every other sink.
+# A flop of the reset synchronizer is moved behind three added buffers of its own,
+# which clock it about 50 ps later than before at the slow corner.
 set flop NULL
 foreach inst [$block getInsts] {
   if {[string match u_reset_sync.* [$inst getName]] && [[$inst getMaster] isSequential]} {
