@@ -128,18 +128,92 @@ built = "build/handoff/vffn_*.lib"
 
 # FAULTS
 
+# The up engine's control clock held on by a stuck pipeline term
 [[fault]]
 patch = "tests/faults/mutant_pipe_any.patch"
 command = "make engine-checks"
 says = "ENGINE CHECKS FAIL: up engine control clock ran while the engine was idle"
 
+# The accumulator read address loaded in first passes, which do not read
 [[fault]]
 patch = "tests/faults/mutant_read_addr.patch"
 command = "make engine-checks"
 says = "ENGINE CHECKS FAIL: down engine accumulator read address moved in a cycle without a read"
 
+# The request valid register back behind its unit's region gate
 [[fault]]
 patch = "tests/faults/handshake_gate_row_request.patch"
 build = "make synth THREADS=3"
 command = "make xprop-synth"
 says = "reset edge 3: req_valid is x, not low"
+
+# One flop of the reset synchronizer clocked through three added buffers
+[[fault]]
+name = "clock_skew"
+build = "make -s damage-db DAMAGE=tests/faults/clock_skew.tcl THREADS=1"
+command = "make -s clock-report THREADS=1"
+says = "FAIL skew"
+release = true
+needs = ["build/final/vffn.odb"]
+
+# The gate engine's cells on their SLVT twins
+[[fault]]
+name = "slvt_share"
+build = "make -s damage-db DAMAGE=tests/faults/slvt_swap.tcl THREADS=1"
+command = "make -s metrics THREADS=1"
+says = "FAIL SLVT share"
+release = true
+needs = ["build/final/vffn.odb"]
+
+# The gate lanes' flops on the root clock
+[[fault]]
+name = "ungated_flops"
+build = "make -s damage-db DAMAGE=tests/faults/ungated_flops.tcl THREADS=1"
+command = "make -s metrics THREADS=1"
+says = "FAIL clock-gated share"
+release = true
+needs = ["build/final/vffn.odb"]
+
+# Most VDD via stacks from the rails to M9 removed
+[[fault]]
+name = "ir_vias"
+build = "make -s damage-db DAMAGE=tests/faults/ir_vias.tcl THREADS=1"
+command = "make -s ir-estimate THREADS=1"
+says = "FAIL VDD drop"
+release = true
+needs = ["build/final/vffn.odb"]
+
+# One scan input moved past its neighbour in chain 3
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_chain.py build/final/vffn.v build/scan/stitched.chains.rpt"
+command = "make -s scan-sim"
+says = "SCAN FAIL"
+release = true
+needs = ["build/final/vffn.v", "build/scan/stitched.chains.rpt"]
+
+# The request valid register without its reset
+[[fault]]
+patch = "tests/faults/req_valid_reset.patch"
+command = "make -s xprop-sim"
+says = "XPROP FAIL"
+
+# Every clock gate of the sparse engines and their buffers held open by its test
+# enable, but the up accumulator's, whose register needs it
+[[fault]]
+name = "sparse_gates_open"
+build = "python3 tests/faults/open_gates.py build/final/vffn.v u_up_engine.u_cg_control.u_icg u_up_engine.u_cg_region.u_icg u_up_engine.u_cg_partial.u_icg 'u_up_engine.u_cg_tree_?.u_icg' u_up_engine.u_cg_hidden.u_icg 'u_down_engine.*' u_row_buffer.u_cg_region.u_icg 'u_up_buf?.*' 'u_dn_buf?.*' 'u_act_up.*'"
+command = "make -s power THREADS=1"
+says = "FAIL 10% density is"
+release = true
+needs = ["build/final/vffn.v", "build/final/vffn.odb", "build/final/vffn.spef"]
+
+# Clock gates held open through the idle window, but those of the port registers and
+# chain ends, which the bench watches while idle
+[[fault]]
+patch = "tests/faults/idle_gates_open.patch"
+build = "python3 tests/faults/kept_shut.py build/final/vffn.v build/scan/stitched.chains.rpt build/power/kept_shut.txt"
+command = "make -s power THREADS=1"
+says = "FAIL idle is"
+release = true
+needs = ["build/final/vffn.v", "build/final/vffn.odb", "build/final/vffn.spef"]
