@@ -69,3 +69,23 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 6,055.6
      - r05_signoff_pass.rst
+   * - R06
+     - 32,713 cells
+     - GDS, ``make signoff``: every check but ``record``
+     - +62.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,993.9
+     - r06_reset_gate_and_flag.rst
+   * - R07
+     - 32,713 cells
+     - sign-off with ``--record`` on the R06 layout: SIGNOFF PASS
+     - +62.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,993.9
+     - r07_faults_and_record.rst
