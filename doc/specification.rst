@@ -184,17 +184,17 @@ and engine reads stay in opposite phases; full packets never need this.
 Memories
 --------
 
-=============================== ===================== ============ ===================
-instance                        macro                 size (um)    wrapper
-=============================== ===================== ============ ===================
-``u_act_gate``                  fakeram7_128x64       16.72x21.60  ``sram_1rw_128x64``
-``u_act_up``                    fakeram7_128x64       16.72x21.60  ``sram_1rw_128x64``
-``u_up_buf0``, ``u_up_buf1``    fakeram_256x64        16.72x42.00  ``sram_1rw_256x64``
-``u_dn_buf0``, ``u_dn_buf1``    fakeram_256x64        16.72x42.00  ``sram_1rw_256x64``
-``u_out_acc0`` to ``u_out_acc3`` fakeregfile_128x64   8.36x33.60   ``rf_2p_128x64``
-=============================== ===================== ============ ===================
+================================ ===================== ============ ===================
+instance                         macro                 size (um)    wrapper
+================================ ===================== ============ ===================
+``u_act_gate``                   fakeram7_128x64       16.72x21.60  ``sram_1rw_128x64``
+``u_act_up``                     fakeram7_128x64       16.72x21.60  ``sram_1rw_128x64``
+``u_up_buf0``, ``u_up_buf1``     fakeram_256x64        16.72x42.00  ``sram_1rw_256x64``
+``u_dn_buf0``, ``u_dn_buf1``     fakeram_256x64        16.72x42.00  ``sram_1rw_256x64``
+``u_out_acc0`` to ``u_out_acc3`` fakeregfile_128x64    8.36x33.60   ``rf_2p_128x64``
+================================ ===================== ============ ===================
 
-Each wrapper gates every macro clock pin with its own clock gate, enabled only in a cycle
+Each wrapper gates every macro  clock pin with its own clock gate, enabled only in a cycle
 with an access, because the macro Liberty charges about 2.7 pJ for each clock edge. Each
 wrapper registers the read data, so data is valid two cycles after the access. The
 register file's read and write clock pins are on ``clk`` and the write mask is tied high.
@@ -240,8 +240,8 @@ Modes and test
 =========== ======== ================================ ==========================
 mode        period   case analysis                    use
 =========== ======== ================================ ==========================
-``func``    1.0 ns   ``scan_en`` 0, ``test_mode`` 0  normal operation
-``shift``   5.0 ns   ``scan_en`` 1, ``test_mode`` 1  scan shift
+``func``    1.0 ns   ``scan_en`` 0, ``test_mode`` 0   normal operation
+``shift``   5.0 ns   ``scan_en`` 1, ``test_mode`` 1   scan shift
 =========== ======== ================================ ==========================
 
 The block has full scan in 16 chains, balanced by length and stitched by location after
