@@ -131,7 +131,7 @@ views-commit: check-views
 # same GDS, and the count lists the windows that no draw has checked yet.
 DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10
 DRC_JOBS ?= 3
-DRC_FIRST ?= build/signoff/vffn/drc
+DRC_FIRST ?= $(firstword $(wildcard build/signoff/release/drc build/signoff/vffn/drc))
 
 drc-draws: gds
 	@mkdir -p build/signoff

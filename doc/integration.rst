@@ -5,7 +5,8 @@ Integration notes
 each FFN slice of the compute cluster. It runs on one clock at 1.0 GHz, takes its supplies
 on M9 straps and has its signal pins on the north, east and south edges. These notes give
 what the cluster needs to place, time, power and test it. What is seen at the ports is in
-the interface note.
+the interface note. The figures here are those of release 1.0, commit 4b43e9d, as
+built and signed off in run R08.
 
 Hand-off views
 --------------
@@ -258,7 +259,8 @@ height of the die (y = 0.5 to 108.6 um), and the two rails alternate.
      - 5.4 um
      - x = 0.94 um
 
-At full load the block draws 79.5 mW at TT and 0.7 V by sign-off's power check, which
+At full load the block draws 79.5 mW at TT and 0.7 V by sign-off's power check in the
+release run (R08), which
 adds 3 mW for each 256x64 memory and 2 mW for each 128x64 memory to their Liberty power.
 That is 114 mA on each rail, into ``VDD`` and out of ``VSS``.
 
@@ -282,8 +284,8 @@ supply, and the chip grid must therefore join all 32 straps of each rail.
 We allot the block 0.7% per rail, above both figures. The chip's grid must hold its own
 drop from the bumps to the block's straps within the remaining 2.3% (16 mV at 0.7 V).
 
-The power figures come from ``make power`` on the routed netlist with its extracted
-parasitics, at TT (0.7 V, 25 C) and 1.0 GHz. Activity comes from the testbench runs named
+The power figures come from ``make power`` in the release run (R08 in runs/), on the
+routed netlist with its extracted parasitics, at TT (0.7 V, 25 C) and 1.0 GHz. Activity comes from the testbench runs named
 below, in the window that each run marks, without glitches.
 
 .. list-table::

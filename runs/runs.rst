@@ -89,3 +89,13 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 5,993.9
      - r07_faults_and_record.rst
+   * - R08
+     - 32,713 cells
+     - ``make release`` from a fresh clone of 4b43e9d: SIGNOFF PASS at the release bars
+     - +62.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,993.9
+     - r08_release.rst

@@ -59,6 +59,20 @@ for run in arguments.runs:
     print(f"{run}: {len(drawn)} windows, {len(new)} new, {len(checked)} of {columns * lines} so far")
 
 print(f"checked {len(checked)} of {columns * lines} windows of {column_width:.2f} x {line_height:.2f} um")
+
+# WIRING LEFT UNCHECKED
+# Route points of the signal nets (the first point of each wire and via), by window.
+signals = text[text.index("\nNETS "):text.index("END NETS")]
+points = {}
+for found in re.finditer(r"(?:ROUTED|NEW) \S+ (?:\S+ )?\( (-?\d+) (-?\d+)", signals):
+    x, y = (int(value) / int(units[1]) for value in found.groups())
+    key = (min(columns - 1, int((x - left) / column_width)), min(lines - 1, int((y - bottom) / line_height)))
+    points[key] = points.get(key, 0) + 1
+total = sum(points.values())
+if total == 0:
+    sys.exit(f"no routed signal nets in {arguments.def_file}")
+unchecked = sum(count for key, count in points.items() if key not in checked)
+print(f"unchecked windows hold {100 * unchecked / total:.1f}% of {total} signal route points")
 for column in range(columns):
     for line in range(lines):
         if (column, line) not in checked:
