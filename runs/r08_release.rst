@@ -35,6 +35,14 @@ The committed views matched the rebuilt ones. An earlier ``make release`` of the
 commit in a folder without the locked limits beside it gave the same figures and SIGNOFF
 PASS with ``lock`` not applicable (29 minutes 50 seconds), and is not the run of record.
 
+``make signoff THREADS=8`` on a fresh clone of commit d8fd17f, which differs from the release
+only in documents and the drc window count, also passed from an empty build folder in 19
+minutes, with every own check passing::
+
+  PASS  faults       4 of 4 items passed, 34 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS vffn: 31 passed; not applicable: frozen, antenna, levels
+
 DRC windows
 -----------
 
