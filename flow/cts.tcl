@@ -186,6 +186,20 @@ foreach net $trunk_nets {
 puts "CLOCK [llength $trunk_nets] trunk nets with the wide rule, $leaf_nets nets to registers"
 detailed_placement
 
+# Spare flops are kept from here on. The tree builder stops on a flop with
+# dont_touch, so they stay free until it has run.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      stage_error "spare flop [$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "SPARES $spare_flops spare flops kept after the tree"
+
 # REPAIR AFTER THE TREE
 # Port delays count from the mean clock arrival, which needs the built tree,
 # so the constraints are read again.

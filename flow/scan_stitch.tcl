@@ -10,6 +10,8 @@ set dbu [$block getDefUnits]
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # SCAN FLOPS BY LOCATION
 set chain_count 16
 set flops {}
