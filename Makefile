@@ -104,7 +104,7 @@ build/signoff/bench.pass: build/signoff/bench.sha
 # SIGN-OFF OF THE WHOLE BLOCK
 # Every stage from synthesis to GDS with the routed ECO stage, the project's own checks,
 # then the sign-off command. Only SIGNOFF PASS with every own check passing is signed off.
-OWN_CHECKS = clock-report metrics ir-estimate scan-sim xprop-sim xprop-gates engine-checks power
+OWN_CHECKS = clock-report metrics ir-estimate spare-map scan-sim xprop-sim xprop-gates engine-checks power
 
 signoff: gds handoff check-views
 	$(MAKE) $(OWN_CHECKS)
@@ -118,9 +118,9 @@ release: gds handoff check-views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out build/signoff/release
 
 # COMMITTED VIEWS
-# The abstract and timing views under views/ are copies of the hand-off views, which
-# sign-off's rebuilt check compares with each new build.
-COMMITTED_VIEWS = vffn.lef $(foreach process,$(VIEW_PROCESSES),vffn_$(process).lib)
+# The abstract, timing views and spare map under views/ are copies of the hand-off views,
+# which sign-off's rebuilt check compares with each new build.
+COMMITTED_VIEWS = vffn.lef $(foreach process,$(VIEW_PROCESSES),vffn_$(process).lib) vffn_spares.csv
 
 views-commit: check-views
 	@mkdir -p views

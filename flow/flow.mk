@@ -58,7 +58,7 @@ $(PDN_DIR)/vffn.odb: $(PDN_DIR)/inputs.sha
 
 # SCAN STITCH
 $(eval $(call content_stamp,$(SCAN_DIR)/stitch.sha,\
-  $(PDN_DIR)/vffn.odb flow/scan_stitch.tcl $(FLOW_SETUP),$(PLACE_DENSITY)))
+  $(PDN_DIR)/vffn.odb flow/scan_stitch.tcl flow/spares.tcl $(FLOW_SETUP),$(PLACE_DENSITY)))
 
 $(SCAN_DIR)/stitched.odb: $(SCAN_DIR)/stitch.sha
 	$(call run_stage,flow/scan_stitch.tcl,$(SCAN_DIR)/scan_stitch.log,\
@@ -96,7 +96,7 @@ FINAL_DIR = $(FLOW_BUILD)/final
 FINAL_DEF = $(FINAL_DIR)/vffn.def
 FINAL_GDS = $(FINAL_DIR)/vffn.gds
 
-.PHONY: cts route eco final gds clock-report metrics ir-estimate
+.PHONY: cts route eco final gds clock-report metrics ir-estimate spare-map
 
 cts: $(CTS_DIR)/vffn.odb
 route: $(ROUTE_DIR)/vffn.odb
@@ -196,6 +196,11 @@ ir-estimate:
 	  INPUT_DB=$(IR_DB) SDC=$(FLOW_SDC) REPORT=$(FINAL_DIR)/reports/ir.rpt)
 	@cat $(FINAL_DIR)/reports/ir.rpt
 
+# Every spare fixed, tied and open, and its map
+spare-map:
+	$(call need_inputs,$@,$(FINAL_DEF))
+	python3 scripts/spare_map.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --output $(FINAL_DIR)/reports/spares.csv
+
 # DAMAGED DATABASE
 # For the fault check of sign-off only: a script of tests/faults rewrites the measured
 # database in place, in the check's own copy of the project.
@@ -216,7 +221,7 @@ VIEW_CORNERS = slow typical fast
 VIEW_PROCESSES = ss tt ff
 VIEW_MODES = func shift
 VIEW_FILES = vffn.gds vffn.lef vffn.v $(foreach process,$(VIEW_PROCESSES),vffn_$(process).lib vffn_$(process).spef) \
-  $(foreach mode,$(VIEW_MODES),vffn_$(mode).sdc)
+  $(foreach mode,$(VIEW_MODES),vffn_$(mode).sdc) vffn_spares.csv
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
 
 .PHONY: handoff check-views
@@ -227,6 +232,7 @@ $(FINAL_DIR)/vffn.v $(FINAL_DIR)/vffn.spef: $(FINAL_DIR)/vffn.odb
 
 $(eval $(call content_stamp,$(HANDOFF_WORK)/inputs.sha,\
   $(FINAL_DIR)/vffn.odb $(FINAL_DIR)/vffn.v $(FINAL_DIR)/vffn.spef $(FINAL_GDS) flow/views.tcl flow/mode_sdc.tcl \
+  $(FINAL_DEF) scripts/spare_map.py \
   $(FLOW_CORNERS) $(TIMING_SDC) $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)))
 
 # The kit has one set of RC rules, so the parasitics of every corner are the one
@@ -256,6 +262,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_WORK)/inputs.sha
 	done
 	cp $(FINAL_DIR)/vffn.v $(HANDOFF_DIR)/vffn.v
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/vffn.gds
+	python3 scripts/spare_map.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --output $(HANDOFF_DIR)/vffn_spares.csv
 
 # VIEW CHECK
 # Each view is read by the tool that takes it, against the platform's files, one corner

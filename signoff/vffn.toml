@@ -126,6 +126,10 @@ built = "build/handoff/vffn.lef"
 committed = "views/vffn_*.lib"
 built = "build/handoff/vffn_*.lib"
 
+[[rebuilt]]
+committed = "views/vffn_spares.csv"
+built = "build/handoff/vffn_spares.csv"
+
 # FAULTS
 
 # The up engine's control clock held on by a stuck pipeline term
@@ -191,6 +195,15 @@ command = "make -s scan-sim"
 says = "SCAN FAIL"
 release = true
 needs = ["build/final/vffn.v", "build/scan/stitched.chains.rpt"]
+
+# One input of a spare NAND2 taken off its tie net
+[[fault]]
+name = "spare_used"
+build = "python3 tests/faults/spare_used.py build/final/vffn.def"
+command = "make -s spare-map"
+says = "spare pins are used"
+release = true
+needs = ["build/final/vffn.def"]
 
 # The request valid register without its reset
 [[fault]]
