@@ -42,12 +42,13 @@ units = [
 ]
 other_colour = 0xb8b8b8
 macro_colour = 0x303030
+spare_colour = 0x000000
 
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("vffn")
 layers = {}
-for unit, colour in units + [("other", other_colour), ("macro", macro_colour), ("die", 0x000000)]:
+for unit, colour in units + [("other", other_colour), ("macro", macro_colour), ("spare", spare_colour), ("die", 0x000000)]:
     layers[unit] = layout.layer(len(layers) + 1, 0)
 
 # COMPONENTS
@@ -70,8 +71,13 @@ for name, master, x, y, orientation in placed.findall(section):
         cell_width, cell_height = cell_height, cell_width
     left = float(x) / units_per_um
     bottom = float(y) / units_per_um
+    # Spare cells are drawn half a micron larger, so that each cluster shows as a dot.
     if master.startswith("fake"):
         unit = "macro"
+    elif name.startswith("spare_"):
+        top.shapes(layers["spare"]).insert(db.DBox(left - 0.5, bottom - 0.5, left + cell_width + 0.5, bottom + cell_height + 0.5))
+        count += 1
+        continue
     else:
         unit = next((unit for unit, _ in units if name.startswith(unit)), "other")
     top.shapes(layers[unit]).insert(db.DBox(left, bottom, left + cell_width, bottom + cell_height))
@@ -83,7 +89,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
 view.max_hier()
-colours = dict(units + [("other", other_colour), ("macro", macro_colour), ("die", 0x000000)])
+colours = dict(units + [("other", other_colour), ("macro", macro_colour), ("spare", spare_colour), ("die", 0x000000)])
 for index, layer in enumerate(view.each_layer()):
     unit = next(unit for unit, number in layers.items() if layout.get_info(number).layer == layer.source_layer)
     layer.fill_color = colours[unit]
