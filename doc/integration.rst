@@ -26,7 +26,7 @@ every one of them back (``make check-views``).
      - final DEF merged with the kit's cell layouts by ``flow/gds.py``
    * - ``vffn.lef``
      -
-     - abstract of the final layout, by ``flow/views.tcl``
+     - abstract of the final layout, by ``flow/views.tcl`` and ``flow/pin_cutouts.tcl``
    * - ``vffn.v``
      -
      - final netlist, taps and fillers left out
@@ -51,9 +51,18 @@ every one of them back (``make check-views``).
 
 We made the views as follows:
 
-- The abstract blocks M1 to M9 and the implant layers over the whole die, so the chip
-  routes nothing across the block and reaches it only at its pins, the signal pins on
-  the edges and the M9 supply straps.
+- The abstract blocks the implant layers, M1 to M3 and M8 over the whole die, and M4 to
+  M7 and M9 everywhere but around the pins. Each signal pin lies in a cut-out of its own
+  layer that runs from the pin to the die edge, and each M9 strap in one that runs over
+  its full length to the north and south edges. The chip routes nothing across the
+  block, reaches each signal pin on its layer from outside the edge, and meets the
+  straps from above (see Power). The router writes the abstract with the whole die
+  blocked, and ``flow/pin_cutouts.tcl`` then cuts the pins out of it.
+- A cut-out keeps 0.072 um of clearance around a pin on M4 to M7 and 0.04 um on M9.
+  These are the spacings that the technology LEF's tables ask beside a wide shape,
+  because the LEF sets ``USEMINSPACING OBS OFF`` and a router measures an obstruction
+  at its drawn width. With the minimum spacing of M4 to M7 (0.024 and 0.032 um) the
+  router left a spacing violation on both sides of every pin.
 - Each timing model is written in a router session that loads the libraries of its own
   corner alone, because with several corners loaded the fast model took the slow
   corner's clock-to-output. The session reads the final database, its parasitics and
@@ -70,7 +79,7 @@ We made the views as follows:
 - The GDS contains the kit's standard cells. The ten memories are empty cells named
   ``fakeram7_128x64``, ``fakeram_256x64`` and ``fakeregfile_128x64``, because the kit's
   memories have no layout, and the chip's merge must take them as black boxes too.
-- The first line of the abstract, the timing models and the SDC files names the script
+- The first line of the abstract, the timing models and the SDC files names the scripts
   and make target that wrote them. ``views/`` holds copies of the abstract and the three timing models, which
   ``make views-commit`` refreshes from ``build/handoff/``. Sign-off's rebuilt check
   compares them with every new build.

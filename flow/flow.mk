@@ -226,8 +226,8 @@ handoff: $(HANDOFF_VIEWS)
 $(FINAL_DIR)/vffn.v $(FINAL_DIR)/vffn.spef: $(FINAL_DIR)/vffn.odb
 
 $(eval $(call content_stamp,$(HANDOFF_WORK)/inputs.sha,\
-  $(FINAL_DIR)/vffn.odb $(FINAL_DIR)/vffn.v $(FINAL_DIR)/vffn.spef $(FINAL_GDS) flow/views.tcl flow/mode_sdc.tcl \
-  $(FLOW_CORNERS) $(TIMING_SDC) $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)))
+  $(FINAL_DIR)/vffn.odb $(FINAL_DIR)/vffn.v $(FINAL_DIR)/vffn.spef $(FINAL_GDS) flow/views.tcl flow/pin_cutouts.tcl \
+  flow/mode_sdc.tcl $(FLOW_CORNERS) $(TIMING_SDC) $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)))
 
 # The kit has one set of RC rules, so the parasitics of every corner are the one
 # extraction of the final stage. Their header names that stage in place of the writer.

@@ -41,6 +41,8 @@ puts [format "VIEW %s insertion %.1f ps" $corner $arrival]
 
 # ABSTRACT
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $output_dir/vffn.lef
-  name_generator $output_dir/vffn.lef "# Written by flow/views.tcl (make handoff) from the final layout"
+  set abstract $output_dir/vffn.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+  source [file join [file dirname [info script]] pin_cutouts.tcl]
+  name_generator $abstract "# Written by flow/views.tcl and flow/pin_cutouts.tcl (make handoff) from the final layout"
 }
