@@ -92,6 +92,26 @@ GDS, which must hold the top cell ``vffn`` on the abstract's outline. A missing 
 file, an error, a warning other than the one that linking a second time gives, or a
 view that names one of the flow's tools fails the target.
 
+``make check-pin-access`` uses the committed abstract as the chip will. It reads only
+``views/vffn.lef``, ``views/vffn_ss.lib`` and the platform, so it needs no layout build,
+and CI runs it on every landing. The block is placed as a macro 5.76 um inside a wrapper
+die on every side, and each of the 576 signal pins gets a wrapper port on the wrapper's
+edge, level with the pin, on its layer and of its size. The wrapper's supply grid is
+joined to the straps as described under Power, and the router then routes the wrapper
+globally and in detail. The target fails, with a line that starts with
+``PIN ACCESS FAIL``, on any violation that the router leaves, on a net that does not join
+its port to the block pin, on a wire or via that lies inside the abstract's obstruction
+on its own layer, on a supply net that is not in one piece and on a strap without a V9
+array. On the committed abstract it takes under a second and prints::
+
+   PIN ACCESS PASS: 576 of 576 signal nets join port and pin, 0 router violations, no
+   wire or via in the obstruction, 64 straps joined by 640 V9 arrays
+
+The abstract of release 1.0, blocked over the whole die, routes with no router violation
+too, because the router enters a pin through its own block's obstruction without a
+complaint. The comparison with the obstruction fails it instead, on the end of every
+signal wire and on the M9 plate of every V9 array (1,216 shapes).
+
 Timing views
 ------------
 
@@ -267,6 +287,26 @@ height of the die (y = 0.5 to 108.6 um), and the two rails alternate.
      - 1.2 um
      - 5.4 um
      - x = 0.94 um
+
+The chip joins the straps from above, on Pad, which is the kit's one routing layer over
+M9 and which the abstract leaves open. Pad stripes run east to west across the block,
+and a V9 array joins each stripe to every strap of its rail that it crosses. The kit's
+grid generator builds such a grid from the LEF alone, with Pad stripes in the chip's
+grid and a macro grid for the block that connects M9 to Pad. ``make check-pin-access``
+builds one with stripes 1.6 um wide at a pitch of 10.8 um for each rail, checks that each
+rail is in one piece and counts the arrays on each strap. Every one of the 64 straps
+carries ten. Three points need care:
+
+- The stripes should stay under 1.8 um wide. From that run length on, M9's spacing table
+  asks 1.0 um between the M9 plate of a V9 array and the obstruction beside the strap,
+  which the abstract keeps at 0.04 um.
+- The via rule of the kit's LEF makes V9 arrays of 32 nm cuts, but the kit's DRC deck
+  takes V9 cuts with sides of 40 or 120 nm only (rule V9.W.1), and the platform's
+  KLayout layer map has no entry for Pad, which the deck reads as layer 96/0. The chip
+  must therefore bring its own V9 via and map Pad in its GDS merge. The check covers the
+  connection and the obstruction, not the DRC of the chip's vias.
+- The chip may also continue a strap on M9 across the north or south edge, where its
+  cut-out reaches the die edge. The check does not try this.
 
 At full load the block draws 79.5 mW at TT and 0.7 V by sign-off's power check in the
 release run (R08), which

@@ -292,3 +292,28 @@ check-views: handoff
 	  echo "check-views: the files above name a tool"; exit 1; \
 	fi
 	@echo "VIEWS PASS"
+
+# PIN ACCESS
+# The committed abstract and slow timing view stand as a macro in a wrapper die, each
+# signal pin with a port on the wrapper's edge and the straps under a grid on Pad, and
+# the router routes the wrapper. It reads no file of the layout build, so it can run
+# on a fresh checkout. PIN_ACCESS_VIEWS may name a copy of the views.
+PIN_ACCESS_VIEWS ?= views
+PIN_ACCESS_DIR = $(FLOW_BUILD)/pin_access
+
+.PHONY: check-pin-access
+
+check-pin-access:
+	@for file in $(PIN_ACCESS_VIEWS)/vffn.lef $(PIN_ACCESS_VIEWS)/vffn_ss.lib; do \
+	  [ -s $$file ] || { echo "PIN ACCESS FAIL: $$file is missing or empty"; exit 1; }; \
+	done
+	@rm -rf $(PIN_ACCESS_DIR)
+	@mkdir -p $(PIN_ACCESS_DIR)
+	@VIEWS=$(PIN_ACCESS_VIEWS) WORK=$(PIN_ACCESS_DIR) $(PNR) flow/pin_access.tcl > $(PIN_ACCESS_DIR)/pin_access.log 2>&1; \
+	  status=$$?; \
+	  grep '^PIN ACCESS' $(PIN_ACCESS_DIR)/pin_access.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PIN ACCESS PASS' $(PIN_ACCESS_DIR)/pin_access.log; then \
+	    grep -q '^PIN ACCESS FAIL' $(PIN_ACCESS_DIR)/pin_access.log \
+	      || echo "PIN ACCESS FAIL: flow/pin_access.tcl stopped with exit $$status, see $(PIN_ACCESS_DIR)/pin_access.log"; \
+	    exit 1; \
+	  fi
