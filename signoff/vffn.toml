@@ -192,6 +192,13 @@ says = "SCAN FAIL"
 release = true
 needs = ["build/final/vffn.v", "build/scan/stitched.chains.rpt"]
 
+# The abstract of release 1.0, every layer blocked over the whole die
+[[fault]]
+name = "whole_die_obstruction"
+build = "python3 tests/faults/whole_die_obstruction.py views/vffn.lef"
+command = "make -s check-pin-access"
+says = "PIN ACCESS FAIL: wire or via shapes inside the block's obstruction"
+
 # The request valid register without its reset
 [[fault]]
 patch = "tests/faults/req_valid_reset.patch"
