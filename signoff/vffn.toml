@@ -118,6 +118,14 @@ modes = ["shift"]
 input_ns = [0.0, 2.000]
 output_ns = [0.0, 2.000]
 
+# Outline, signal pins and their order stay those of release 1.0. The start also holds
+# the memories, because the check reads it as a netlist too and stops on one without
+# a cell. scripts/start_def.py wrote it from the final DEF of the release with
+# --masters fakeram7_128x64 fakeram_256x64 fakeregfile_128x64.
+[frozen]
+start = "signoff/start_release_1_0.def"
+keep = ["pins", "pin_order", "outline"]
+
 [[rebuilt]]
 committed = "views/vffn.lef"
 built = "build/handoff/vffn.lef"
