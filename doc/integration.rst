@@ -187,7 +187,11 @@ Pins
 
 Pins sit on the die edge, at y = 109.08 um on the north edge, x = 174.58 um on the east
 edge and y = 0 on the south edge. The table gives the span of each group along its edge.
-Buses alternate between their two layers bit by bit.
+Buses alternate between their two layers bit by bit. The outline, the signal pins and
+their order along each edge are those of release 1.0, and sign-off's frozen check holds
+every later layout to them. Its start, ``signoff/start_release_1_0.def``, holds the
+outline, rows, pins and memories of the release's final DEF. The check does not cover
+the supply straps.
 
 .. list-table::
    :header-rows: 1
