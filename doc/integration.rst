@@ -26,7 +26,7 @@ every one of them back (``make check-views``).
      - final DEF merged with the kit's cell layouts by ``flow/gds.py``
    * - ``vffn.lef``
      -
-     - abstract of the final layout, by ``flow/views.tcl``
+     - abstract of the final layout, by ``flow/views.tcl`` and ``flow/pin_cutouts.tcl``
    * - ``vffn.v``
      -
      - final netlist, taps and fillers left out
@@ -51,9 +51,18 @@ every one of them back (``make check-views``).
 
 We made the views as follows:
 
-- The abstract blocks M1 to M9 and the implant layers over the whole die, so the chip
-  routes nothing across the block and reaches it only at its pins, the signal pins on
-  the edges and the M9 supply straps.
+- The abstract blocks the implant layers, M1 to M3 and M8 over the whole die, and M4 to
+  M7 and M9 everywhere but around the pins. Each signal pin lies in a cut-out of its own
+  layer that runs from the pin to the die edge, and each M9 strap in one that runs over
+  its full length to the north and south edges. The chip routes nothing across the
+  block, reaches each signal pin on its layer from outside the edge, and meets the
+  straps from above (see Power). The router writes the abstract with the whole die
+  blocked, and ``flow/pin_cutouts.tcl`` then cuts the pins out of it.
+- A cut-out keeps 0.072 um of clearance around a pin on M4 to M7 and 0.04 um on M9.
+  These are the spacings that the technology LEF's tables ask beside a wide shape,
+  because the LEF sets ``USEMINSPACING OBS OFF`` and a router measures an obstruction
+  at its drawn width. With the minimum spacing of M4 to M7 (0.024 and 0.032 um) the
+  router left a spacing violation on both sides of every pin.
 - Each timing model is written in a router session that loads the libraries of its own
   corner alone, because with several corners loaded the fast model took the slow
   corner's clock-to-output. The session reads the final database, its parasitics and
@@ -70,7 +79,7 @@ We made the views as follows:
 - The GDS contains the kit's standard cells. The ten memories are empty cells named
   ``fakeram7_128x64``, ``fakeram_256x64`` and ``fakeregfile_128x64``, because the kit's
   memories have no layout, and the chip's merge must take them as black boxes too.
-- The first line of the abstract, the timing models and the SDC files names the script
+- The first line of the abstract, the timing models and the SDC files names the scripts
   and make target that wrote them. ``views/`` holds copies of the abstract and the three timing models, which
   ``make views-commit`` refreshes from ``build/handoff/``. Sign-off's rebuilt check
   compares them with every new build.
@@ -82,6 +91,26 @@ Liberty cell and the netlist must agree on all 576 signal pins. KLayout then rea
 GDS, which must hold the top cell ``vffn`` on the abstract's outline. A missing or empty
 file, an error, a warning other than the one that linking a second time gives, or a
 view that names one of the flow's tools fails the target.
+
+``make check-pin-access`` uses the committed abstract as the chip will. It reads only
+``views/vffn.lef``, ``views/vffn_ss.lib`` and the platform, so it needs no layout build,
+and CI runs it on every landing. The block is placed as a macro 5.76 um inside a wrapper
+die on every side, and each of the 576 signal pins gets a wrapper port on the wrapper's
+edge, level with the pin, on its layer and of its size. The wrapper's supply grid is
+joined to the straps as described under Power, and the router then routes the wrapper
+globally and in detail. The target fails, with a line that starts with
+``PIN ACCESS FAIL``, on any violation that the router leaves, on a net that does not join
+its port to the block pin, on a wire or via that lies inside the abstract's obstruction
+on its own layer, on a supply net that is not in one piece and on a strap without a V9
+array. On the committed abstract it takes under a second and prints::
+
+   PIN ACCESS PASS: 576 of 576 signal nets join port and pin, 0 router violations, no
+   wire or via in the obstruction, 64 straps joined by 640 V9 arrays
+
+The abstract of release 1.0, blocked over the whole die, routes with no router violation
+too, because the router enters a pin through its own block's obstruction without a
+complaint. The comparison with the obstruction fails it instead, on the end of every
+signal wire and on the M9 plate of every V9 array (1,216 shapes).
 
 Timing views
 ------------
@@ -158,7 +187,11 @@ Pins
 
 Pins sit on the die edge, at y = 109.08 um on the north edge, x = 174.58 um on the east
 edge and y = 0 on the south edge. The table gives the span of each group along its edge.
-Buses alternate between their two layers bit by bit.
+Buses alternate between their two layers bit by bit. The outline, the signal pins and
+their order along each edge are those of release 1.0, and sign-off's frozen check holds
+every later layout to them. Its start, ``signoff/start_release_1_0.def``, holds the
+outline, rows, pins and memories of the release's final DEF. The check does not cover
+the supply straps.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +291,26 @@ height of the die (y = 0.5 to 108.6 um), and the two rails alternate.
      - 1.2 um
      - 5.4 um
      - x = 0.94 um
+
+The chip joins the straps from above, on Pad, which is the kit's one routing layer over
+M9 and which the abstract leaves open. Pad stripes run east to west across the block,
+and a V9 array joins each stripe to every strap of its rail that it crosses. The kit's
+grid generator builds such a grid from the LEF alone, with Pad stripes in the chip's
+grid and a macro grid for the block that connects M9 to Pad. ``make check-pin-access``
+builds one with stripes 1.6 um wide at a pitch of 10.8 um for each rail, checks that each
+rail is in one piece and counts the arrays on each strap. Every one of the 64 straps
+carries ten. Three points need care:
+
+- The stripes should stay under 1.8 um wide. From that run length on, M9's spacing table
+  asks 1.0 um between the M9 plate of a V9 array and the obstruction beside the strap,
+  which the abstract keeps at 0.04 um.
+- The via rule of the kit's LEF makes V9 arrays of 32 nm cuts, but the kit's DRC deck
+  takes V9 cuts with sides of 40 or 120 nm only (rule V9.W.1), and the platform's
+  KLayout layer map has no entry for Pad, which the deck reads as layer 96/0. The chip
+  must therefore bring its own V9 via and map Pad in its GDS merge. The check covers the
+  connection and the obstruction, not the DRC of the chip's vias.
+- The chip may also continue a strap on M9 across the north or south edge, where its
+  cut-out reaches the die edge. The check does not try this.
 
 At full load the block draws 79.5 mW at TT and 0.7 V by sign-off's power check in the
 release run (R08), which
