@@ -104,7 +104,7 @@ build/signoff/bench.pass: build/signoff/bench.sha
 # SIGN-OFF OF THE WHOLE BLOCK
 # Every stage from synthesis to GDS with the routed ECO stage, the project's own checks,
 # then the sign-off command. Only SIGNOFF PASS with every own check passing is signed off.
-OWN_CHECKS = clock-report metrics ir-estimate spare-map scan-sim xprop-sim xprop-gates engine-checks power
+OWN_CHECKS = clock-report metrics ir-estimate spare-map check-pin-access scan-sim xprop-sim xprop-gates engine-checks power
 
 signoff: gds handoff check-views
 	$(MAKE) $(OWN_CHECKS)
