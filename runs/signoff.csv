@@ -2,16 +2,16 @@ name,figure,value
 vffn,bench_cycles_per_group,1036.3
 vffn,bench_idle_from_ns,2436
 vffn,bench_idle_to_ns,22436
-vffn,cell_area_um2,5993.85
+vffn,cell_area_um2,6096.31
 vffn,core_area_um2,18738.2
 vffn,die_area_um2,19043.4
 vffn,excepted_endpoints,772
 vffn,exceptions,4
-vffn,hold_slack_ns,0.005648
+vffn,hold_slack_ns,0.00521
 vffn,max_delays_ns,2.75
 vffn,period_ns,1
-vffn,power_mw,79.5285
-vffn,setup_slack_ns,0.062875
+vffn,power_mw,79.7476
+vffn,setup_slack_ns,0.051692
 vffn,synth_cells,32713
-vffn,timed_endpoints,34179
-vffn,wire_length_um,190892
+vffn,timed_endpoints,34273
+vffn,wire_length_um,192625
