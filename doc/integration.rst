@@ -5,8 +5,8 @@ Integration notes
 each FFN slice of the compute cluster. It runs on one clock at 1.0 GHz, takes its supplies
 on M9 straps and has its signal pins on the north, east and south edges. These notes give
 what the cluster needs to place, time, power and test it. What is seen at the ports is in
-the interface note. The figures here are those of release 1.0, commit 4b43e9d, as
-built and signed off in run R08.
+the interface note. The figures here are those of release 1.1, commit ef1d802, as
+built and signed off in run R09.
 
 Hand-off views
 --------------
@@ -148,20 +148,20 @@ slack at the ports.
      - mean arrival at the registers
      - worst port slack, setup and hold
    * - SS
-     - 948.7 ps
-     - 211.8 and 277.4 ps
-     - 248.9 ps
-     - 240.3 and 84.3 ps
+     - 956.9 ps
+     - 222.3 and 286.4 ps
+     - 258.9 ps
+     - 239.0 and 66.8 ps
    * - TT
-     - 681.3 ps
-     - 160.4 and 206.7 ps
-     - 184.7 ps
-     - 323.6 and 54.6 ps
+     - 683.2 ps
+     - 165.3 and 214.8 ps
+     - 193.2 ps
+     - 328.5 and 43.6 ps
    * - FF
-     - 540.3 ps
-     - 130.3 and 166.2 ps
-     - 148.2 ps
-     - 360.0 and 37.7 ps
+     - 539.7 ps
+     - 132.3 and 174.5 ps
+     - 155.8 ps
+     - 357.8 and 33.6 ps
 
 The clock tree delays are read at a 20 ps edge on ``clk``. The mean arrival is that of
 the view's own session, with the final parasitics, and is printed when the view is
@@ -179,7 +179,7 @@ Clock
 - ``clk`` enters on M5 at x = 1.79 um on the south edge, at the south-west corner where
   the cluster spine lands.
 - The block's own tree takes at most 350 ps of insertion delay from that pin, with at most
-  80 ps of skew, at every corner. The routed layout has 229.8 to 291.7 ps at SS.
+  80 ps of skew, at every corner. The routed layout has 240.3 to 301.2 ps at SS.
 - In scan shift, ``clk`` runs at 200 MHz with ``scan_en`` and ``test_mode`` high.
 
 Pins
@@ -312,8 +312,8 @@ carries ten. Three points need care:
 - The chip may also continue a strap on M9 across the north or south edge, where its
   cut-out reaches the die edge. The check does not try this.
 
-At full load the block draws 79.5 mW at TT and 0.7 V by sign-off's power check in the
-release run (R08), which
+At full load the block draws 79.7 mW at TT and 0.7 V by sign-off's power check in the
+release run (R09), which
 adds 3 mW for each 256x64 memory and 2 mW for each 128x64 memory to their Liberty power.
 That is 114 mA on each rail, into ``VDD`` and out of ``VSS``.
 
@@ -328,16 +328,16 @@ supply, and the chip grid must therefore join all 32 straps of each rail.
      - ``VDD``
      - ``VSS``
    * - sign-off ir, at the workload's power
-     - 0.48%
+     - 0.52%
      - 0.41%
    * - ``make ir-estimate``, activity 0.2, memories clocked every cycle
-     - 0.65%
-     - 0.57%
+     - 0.58%
+     - 0.55%
 
 We allot the block 0.7% per rail, above both figures. The chip's grid must hold its own
 drop from the bumps to the block's straps within the remaining 2.3% (16 mV at 0.7 V).
 
-The power figures come from ``make power`` in the release run (R08 in runs/), on the
+The power figures come from ``make power`` in the release run (R09 in runs/), on the
 routed netlist with its extracted parasitics, at TT (0.7 V, 25 C) and 1.0 GHz. Activity comes from the testbench runs named
 below, in the window that each run marks, without glitches.
 
@@ -353,31 +353,31 @@ below, in the window that each run marks, without glitches.
    * - full load (25% density)
      - ``workload``
      - 99,483
-     - 20.07 mW
+     - 20.29 mW
      - 36.38 mW
-     - 56.45 mW
+     - 56.67 mW
    * - 10% density
      - ``density10``
      - 32,800
-     - 14.79 mW
+     - 15.03 mW
      - 14.97 mW
-     - 29.76 mW
+     - 30.00 mW
    * - idle
      - ``idle``
      - 20,000
-     - 0.38 mW
+     - 0.60 mW
      - 1.29 mW
-     - 1.66 mW
+     - 1.89 mW
 
-Standard-cell power at idle is 1.9% of that at full load, and at 10% density 73.7%. The
+Standard-cell power at idle is 3.0% of that at full load, and at 10% density 74.1%. The
 memories have typical-only views with power from their Liberty alone, so the memory
 column and the totals are estimates. The standard-cell column is not.
 
 Test
 ----
 
-The block has full scan in 16 chains of 7,994 flops, shifted with ``scan_en`` and
-``test_mode`` high. Every clock gate passes the clock while ``scan_en`` is high, and the
+The block has full scan in 16 chains of 8,041 flops, the 47 spare flops among them,
+shifted with ``scan_en`` and ``test_mode`` high. Every clock gate passes the clock while ``scan_en`` is high, and the
 reset synchronizer is bypassed in ``test_mode``. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``.
 
@@ -387,12 +387,12 @@ reset synchronizer is bypassed in ``test_mode``. Chain i runs from ``scan_in[i]`
    * - chains
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0 to 9
-     - 500
-     - true
-   * - 10 to 15
-     - 499
+   * - 0 to 8
+     - 503
      - inverted
+   * - 9 to 15
+     - 502
+     - true
 
 ASAP7's scan flop (``SDFHx1``) has only an inverted output, so every flop inverts the
 chain. A bit shifted in reaches the flop at position p (counted from ``scan_in``, first
