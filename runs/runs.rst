@@ -99,3 +99,13 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 5,993.9
      - r08_release.rst
+   * - R09
+     - 32,713 cells, 658 spare and tie cells
+     - ``make release`` from a fresh clone of ef1d802: SIGNOFF PASS at the release bars
+     - +51.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 6,096.3
+     - r09_release_1_1.rst
