@@ -48,6 +48,9 @@ every one of them back (``make check-views``).
    * - ``vffn_shift.sdc``
      - shift, 5.0 ns
      - ``constraints/shift.sdc``, as for func
+   * - ``vffn_spares.csv``
+     -
+     - spare-cell map of the final layout, by ``scripts/spare_map.py``
 
 We made the views as follows:
 
@@ -400,3 +403,70 @@ flop 0) inverted p times, and the state of that flop leaves at ``scan_out`` inve
 n - p times in a chain of n flops. A chain of even length therefore returns its input
 true, and one of odd length inverted. The stitch report of the flow lists every chain's
 flops in order with their positions.
+
+Spare cells
+-----------
+
+The base layers hold 47 clusters of spare cells for a fix in metal alone, 611 spares and
+47 tie cells in all (1.7% of the cells of the final layout). Each cluster has the same
+mix, chosen for the logic of the block: the datapath is adders, XORs and AND-OR muxes
+around flops, and control fixes mostly need simple gates and inverters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell (LVT)
+     - per cluster
+     - typical use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - qualifying a valid, ready or enable term
+   * - ``INVx2``
+     - 2
+     - polarity, a constant 1 from the tie
+   * - ``BUFx4``
+     - 1
+     - a repeater on a rerouted net
+   * - ``AO21x1``, ``OA21x2``, ``AO22x1``
+     - 1 each
+     - a mux or a set and clear term
+   * - ``XOR2x1``, ``FAx1``
+     - 1 each
+     - a sum, a compare or a parity bit
+   * - ``SDFHx1``
+     - 1
+     - a pipeline stage or a state bit
+   * - ``TIELOx1``
+     - 1
+     - ties every functional input of the cluster low
+
+The core is cut into 8 by 5 bins after the first global placement. A bin that holds at
+least 100 cells gets a cluster at the centre of its cells, and a bin with at least 70% of
+the densest bin's cells gets two, at the centres of its halves. So the gate lanes, the
+survivor select, the up and down engines, the result egress and the token control each
+have clusters over their own logic. Every register has a spare NAND2 within 33 um and a
+spare flop within 34 um, and 95% of them have both within 11 um (``make spare-map``). The
+farthest is the first reset synchronizer stage in the south-west corner.
+
+Every spare is placed ``FIXED`` and marked dont_touch, so repair, resizing, filler
+insertion and the ECO stage leave them in place. Their outputs are open. A spare flop's
+clock pin is on the block's root clock, ahead of every clock gate, so using it needs no
+change to the clock tree. It is in a scan chain like every other flop, with ``SE`` on
+``scan_en`` and ``SI`` and ``QN`` in the chain, so full scan holds and a used flop needs
+only ``D`` and its loads rewired. The 47 spare flops add 0.22 mW of standard-cell power at
+every load, most of it clock power (0.38 to 0.60 mW at idle), 9.5 ps of insertion delay at
+SS (291.7 to 301.2 ps), and no added skew (61.9 to 60.9 ps at SS), against release 1.0.
+
+``views/vffn_spares.csv`` lists every spare with its cell, its lower-left corner and
+orientation, the unit of the nearest register and the distance to it. A metal-only change
+uses them as follows:
+
+1. The fix is written in RTL and synthesized, and its new cells are matched with spares
+   of the same function near the logic that they join (the map's ``nearest_unit``).
+2. Each used spare's inputs are taken off the cluster's tie net (``spare_NN_low``) and
+   joined to their new drivers, and its output to its loads. A spare flop keeps its
+   clock, ``SE`` and ``SI``, and its ``QN`` still drives the next flop's ``SI``. ASAP7's
+   scan flop has only an inverted output, so a spare inverter restores the polarity
+   where the fix needs it.
+3. Only the changed nets are rerouted on the final database, and the change is signed off
+   with a ``[frozen]`` table that keeps the base layers.
