@@ -9,8 +9,11 @@ fetches the up and down rows of those survivors only, and accumulates the down r
 scaled by the hidden value, into a 1,024-element INT32 result. The behaviour at the ports
 is in the interface note, which this document does not repeat.
 
-The block is implemented flat as one level, ``vffn``, with ten SRAM macros and about
-50,000 cells.
+The block is implemented flat as one level, ``vffn``, with ten SRAM macros. It is planned
+at about 33,000 cells, because the first synthesis corrected the statement of work's
+estimate of 50,000. Release 1.1 synthesized to 32,713 cells, and its final layout holds
+39,790, of which 658 are spare and tie cells. Release 1.2 is built from those spares and
+adds no cell.
 
 Units and data flow
 -------------------
