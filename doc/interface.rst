@@ -79,18 +79,31 @@ bits        field      meaning
 =========== ========== ================================================================
 [30:0]      threshold  survivor threshold, non-negative; bit 31 is reserved and ignored
 [36:32]     gate_shift requantization shift of the gate sum, 0 to 31
+[37]        row_cap    1 allows two row requests outstanding, 0 allows four
 [44:40]     up_shift   requantization shift of the up sum, 0 to 31
 [52:48]     hid_shift  requantization shift of the gate and up product, 0 to 31
 [62:56]     groups     neuron count divided by 32, minus one (32 to 4,096 neurons)
 =========== ========== ================================================================
 
 All other bits are reserved and ignored. After reset the pending configuration is a
-threshold of 0, all shifts 0 and 1,024 neurons.
+threshold of 0, all shifts 0 and 1,024 neurons, and ``row_cap`` is 0.
+
+Bit 37 was reserved in release 1.1. A sender that filled the reserved bits with junk
+under release 1.1 now caps its own block whenever bit 37 is 1. Results stay correct, so
+only the lower rate shows it, and such a sender must clear bit 37.
 
 A token takes the pending configuration as it stands when the first beat of its activation
 packet is accepted, and keeps that set for all of its work. A configuration beat accepted
 after that first beat applies to later tokens only, including one that arrives in the
 middle of an activation packet.
+
+``row_cap`` is the exception, because it does not travel with a token. Each
+configuration beat sets it from its bit 37, and the value holds until the next
+configuration beat or a reset. It applies to every request raised after the beat, those
+of earlier tokens included. Number the rising edges after the handshake of the
+configuration beat from 1. Every request whose ``req_valid`` rises on edge 2 or later
+obeys the new value. A request whose ``req_valid`` rose on edge 1 or earlier was raised
+under the old value and completes as usual.
 
 Token computation
 -----------------
@@ -124,12 +137,19 @@ Survivors are requested in ascending neuron index within a token, and tokens in 
 ``req_index`` is the neuron index within its token. The fabric returns one row packet of 128
 beats for each request, in request order, with ``row_tlast`` on beat 127. A request is
 outstanding from its handshake until the block has consumed its row. The block never has
-more than four requests outstanding. It reaches full rate with a fabric latency, from the
-request handshake to the first row beat, of up to 200 cycles when the fabric does not
-stall the row stream.
+more than four requests outstanding. With ``row_cap`` at 0 it reaches full rate with a
+fabric latency, from the request handshake to the first row beat, of up to 200 cycles when
+the fabric does not stall the row stream.
 
-With a free slot and an empty survivor queue, ``req_valid`` rises at most 8 cycles after
-the handshake of the last weight beat of a group that has a survivor.
+With ``row_cap`` at 1, ``req_valid`` rises only while at most one request is outstanding,
+so at most two are outstanding once the requests raised before the cap are consumed. A
+request already outstanding is never withdrawn. If four are outstanding when the cap is
+set, the next request waits until three of them have been consumed. The cap changes only
+when requests are raised, never a result or the order of requests.
+
+With fewer requests outstanding than the limit (four, or two under ``row_cap``) and an
+empty survivor queue, ``req_valid`` rises at most 8 cycles after the handshake of the last
+weight beat of a group that has a survivor.
 
 Framing
 -------
@@ -179,10 +199,10 @@ on clock edges. Number the rising edges after ``rst_n`` falls from 1.
 - After ``rst_n`` rises, ready and valid outputs stay low for at least 2 cycles. A sender
   may present data from the first cycle; it is accepted once the matching ready is high.
 
-A reset discards every token in flight, every queued survivor and the pending
-configuration, which returns to its reset value. Results of a token cut by the reset are
-not completed: the result stream may end without ``res_tlast``, and the vector unit must
-take the reset too. The fabric's return path is reset with the block, so no row is
+A reset discards every token in flight and every queued survivor, and returns the pending
+configuration and ``row_cap`` to their reset values. Results of a token cut by the reset
+are not completed: the result stream may end without ``res_tlast``, and the vector unit
+must take the reset too. The fabric's return path is reset with the block, so no row is
 delivered after a reset for a request made before it. The first token after a reset
 computes from zero, without any earlier result.
 
@@ -196,4 +216,7 @@ The gate side takes one weight beat per cycle, so a group of 32 neurons takes 1,
 Each survivor takes 128 cycles in the up engine and 128 in the down engine, so up to 8
 survivors in every group are sustained. Draining a token's result takes 512 beats, one
 accumulator word every 4 cycles. Measured over tokens of 1,024 neurons at the sustained
-density, with no backpressure, the spacing of results is at most 1,040 cycles per group.
+density, with no backpressure and ``row_cap`` at 0, the spacing of results is at most
+1,040 cycles per group. With ``row_cap`` at 1 the two rows in flight bound the rate at
+every fabric latency, and 8 survivors a group are never sustained. The specification's
+Throughput section gives the rate against fabric latency.
