@@ -21,16 +21,17 @@ Units and data flow
 =================== ==================================================================
 unit                function
 =================== ==================================================================
-``act_ingress``     parses the activation stream, holds the pending configuration,
-                    frames packets, writes the gate copy
+``act_ingress``     parses the activation stream, holds the pending configuration and
+                    ``row_cap``, frames packets, writes the gate copy
 ``token_ctrl``      token sequence on the gate side, gate-copy read and broadcast
                     root, up-copy refresh, region clock enables of the gate side
 ``gate_engine``     weight stream framing and the 32 ``gate_lane`` instances
 ``gate_lane``       INT8 x INT8 product and INT32 accumulator, snapshot at group end
 ``survivor_select`` threshold compare, priority encoder, gate requantization, queue of
                     32 survivors
-``row_request``     issues queue heads on ``req_`` while one of four row slots is free,
-                    passes survivor descriptors to the sparse side
+``row_request``     issues queue heads on ``req_`` while one of four row slots is free
+                    (three under ``row_cap``), passes survivor descriptors to the
+                    sparse side
 ``row_buffer``      row stream framing, slot writes into the up and down buffers,
                     engine reads
 ``up_engine``       ``SPARSE_LANES`` MACs over the up row and the up copy, then the
@@ -82,6 +83,16 @@ loads threshold, gate shift and neuron count from that FIFO when the gate engine
 the token. Every survivor and the token's end marker carry the up and hidden shifts, so
 the sparse side always uses the token's own set, whatever configuration beats came later.
 
+``row_cap`` stays out of the token FIFO and acts on requests alone. A configuration beat
+accepted at edge H sits in the input register for one cycle (``config_beat``), and at
+H+1 the ``row_cap`` register loads its bit 37, on the same edge as the pending set.
+``row_request`` raises ``req_valid`` at an edge only if ``slot_short`` was false in the
+cycle before, and ``slot_short`` reads ``row_cap`` directly. A request raised at H+1 was
+therefore decided under the old value, and the first under the new value is raised at
+H+2 at the earliest, which gives the edge rule of the interface note's Configuration
+section. The register is clocked by ``clk`` ahead of every clock gate, because release
+1.2 builds it from a spare flop, and spare flops sit on the root clock.
+
 The next token's activation is written into the gate copy behind the gate engine's read
 pointer during the last group, so the gate engine starts the next token without a gap. The
 gate engine starts reading a token as soon as its first word is written and checks that
@@ -131,7 +142,10 @@ exactly one end marker, also when it has no survivor.
 
 Slot credits: ``row_request`` starts with four credits and spends one on each request. The
 sparse side pulses ``slot_free`` for one cycle when a survivor's down pass has ended, and
-the credit returns.
+the credit returns. A request waits while ``slot_short`` is true, that is while no credit
+is left or, with ``row_cap`` set, fewer than three. Credits come back only with
+``slot_free``, so under the cap a request waits until fewer than two are outstanding, and
+outstanding requests keep their slots.
 
 Up-copy refresh: the sparse side owns ``u_act_up``. It raises ``upcopy_free`` after reset
 and whenever the up engine has passed the end marker of its token. ``token_ctrl`` starts a
@@ -362,6 +376,31 @@ last result beat of the second token and that of the last token, divided by the 
 the tokens in between. This is the steady-state spacing of tokens, so start-up and the
 final drain do not dilute it, and two lost cycles per survivor would show as 16 cycles a
 group.
+
+With ``row_cap`` set, only two slots are in use. Each still lives for the fetch latency L
+plus about 260 cycles, because at this rate the engines are free when a row arrives, and
+rows therefore arrive at 2 / (L + 260) a cycle. Over a group of 1,024 cycles that is 2,048 / (L + 260)
+survivors, against 4,096 / (L + 260) with four slots, where the sparse engines stop it at
+8. Put the other way, 8 survivors a group take 4 x (L + 260) cycles a group under the cap.
+
+=========== =========== =============== =============== ===================
+L (cycles)  slot life   four slots      two slots       two slots, cycles
+                        (survivors a    (survivors a    a group at 8
+                        group)          group)          survivors
+=========== =========== =============== =============== ===================
+0           260         8 (25%)         7.9 (24.6%)     1,040
+50          310         8 (25%)         6.6 (20.6%)     1,240
+100         360         8 (25%)         5.7 (17.8%)     1,440
+150         410         8 (25%)         5.0 (15.6%)     1,640
+200         460         8 (25%)         4.5 (13.9%)     1,840
+250         510         8 (25%)         4.0 (12.5%)     2,040
+=========== =========== =============== =============== ===================
+
+Under the cap the slots alone give 1,040 cycles a group at L = 0, and the drain wait at
+each token boundary comes on top, as at full rate. A capped block therefore misses the
+limit of 1,040 even with no fabric latency, and that limit holds with ``row_cap`` at 0
+only. The cap still sustains 12.5% up to L = 250, and the 10% density load (3.2 survivors
+a group) up to L of about 380.
 
 Verification
 ------------
