@@ -266,6 +266,37 @@ outstanding is discarded. The vector unit must take the same reset, because a re
 stream cut by the reset ends without ``res_tlast``. In ``test_mode`` the synchronizer is
 bypassed and ``rst_n`` drives the internal reset directly.
 
+Row request cap
+---------------
+
+Release 1.2 makes configuration bit 37 the field ``row_cap``. At 0, its reset value, the
+block keeps up to four row requests outstanding, as release 1.1 did. At 1 it keeps at
+most two. The cap is meant for a memory fabric with return buffers for fewer than four
+rows per unit, and such a fabric must still serve two requests of each unit at once.
+
+- The bit does not travel with a token. Every configuration beat writes it, so the vector
+  unit must set it in every configuration beat that it sends to a capped block, not only
+  in the first.
+- A reset clears it. The first configuration beat after each reset must therefore come
+  before the first activation packet, so that no request is raised under the limit of four.
+- A change applies from the second clock edge after the beat's handshake, to the
+  requests of tokens already in flight too. Requests already outstanding are never
+  withdrawn, so setting the cap in mid-traffic leaves up to four in the fabric until they
+  are consumed.
+- Results are the same with either value. Only the rate changes.
+
+The cap costs rate at every fabric latency, because each row holds its slot for the
+fetch latency plus about 260 cycles and only two slots are in use. At 100 cycles of
+latency the block sustains about 5.7 survivors a group (17.8%) instead of 8 (25%), and
+even with no latency it does not meet the 1,040 cycles a group at 25% density. The
+specification's Throughput section gives the rate for latencies of 0 to 250 cycles. A
+fabric that can return four rows per unit should leave the bit at 0.
+
+A vector unit built for release 1.1 may fill the reserved bits of its configuration beats
+with junk, which that release ignored. Under release 1.2 it caps the block whenever bit 37
+is 1, and since the results stay correct only the lower rate shows it. Such a sender must
+clear bit 37.
+
 Power
 -----
 
