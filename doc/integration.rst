@@ -279,10 +279,10 @@ rows per unit, and such a fabric must still serve two requests of each unit at o
   in the first.
 - A reset clears it. The first configuration beat after each reset must therefore come
   before the first activation packet, so that no request is raised under the limit of four.
-- A change applies from the second clock edge after the beat's handshake, to the
-  requests of tokens already in flight too. Requests already outstanding are never
-  withdrawn, so setting the cap in mid-traffic leaves up to four in the fabric until they
-  are consumed.
+- A change applies to the requests raised after the beat, those of tokens already in
+  flight included, from the edge that the interface note's Configuration section gives.
+  Requests already outstanding are never withdrawn, so setting the cap in mid-traffic
+  leaves up to four in the fabric until they are consumed.
 - Results are the same with either value. Only the rate changes.
 
 The cap costs rate at every fabric latency, because each row holds its slot for the
