@@ -27,11 +27,11 @@ CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(EQUIV) --version 2>&1 | head -1)
 
 # SYNTHESIS
-# $(1) output folder, $(2) parameter overrides (NAME=VALUE)
+# $(1) output folder, $(2) parameter overrides (NAME=VALUE), $(3) RTL files if not those of rtl/
 define synthesize
 @mkdir -p $(1)
 @echo "synthesis into $(1)"
-@SYNTH_OUT=$(1) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+@SYNTH_OUT=$(1) SYNTH_RTL="$(or $(3),$(RTL))" SYNTH_SDC=$(FUNC_SDC) \
   SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS)" \
   SYNTH_PARAMS="$(2)" SYNTH_THREADS=$(THREADS) \
   $(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1 \
@@ -39,7 +39,8 @@ define synthesize
 endef
 
 # EQUIVALENCE
-# $(1) job folder, $(2) netlist, $(3) job template, $(4) ports that scan adds to the netlist.
+# $(1) job folder, $(2) netlist, $(3) job template, $(4) ports that scan adds to the netlist,
+# $(5) RTL files and $(6) synthesis folder whose stages guide the search, if not those of rtl/.
 # The checker refuses inputs in its working folder and paths through links, so the job
 # runs in the real folder with its inputs one folder below.
 define prove_equal
@@ -48,9 +49,9 @@ define prove_equal
 @cp $(2) $(1)/in/netlist.v
 $(if $(4),@python3 scripts/drop_ports.py $(1)/in/netlist.v $(4))
 @$(SYNTH) ref --top vffn --all-boxes $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(4)) \
-  --findings $(1)/in/findings.txt --threads $(THREADS) -o $(1)/in/ref.v $(RTL) \
+  --findings $(1)/in/findings.txt --threads $(THREADS) -o $(1)/in/ref.v $(or $(5),$(RTL)) \
   > $(1)/ref.log 2>&1 || { cat $(1)/ref.log; exit 1; }
-@cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+@cp -r $(or $(6),$(SYNTH_DIR))/stages $(1)/in/stages
 @sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))|' -e 's|@THREADS@|$(THREADS)|' \
   $(3) > $(1)/job.yaml
 @echo "equivalence of $(2) in $(1)"
