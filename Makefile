@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff release views-commit drc-draws synth synth-lanes4 equiv-synth equiv-place early bench clean FORCE
+.PHONY: all ci signoff release views-commit drc-draws synth synth-lanes4 equiv-synth equiv-place equiv-final early bench clean FORCE
 
 include tools/tools.mk
 include tools/sim_checks.mk
@@ -29,12 +29,46 @@ SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/vffn.v
 SYNTH_INPUTS = $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 
-# Physical stages come from the flow's own include, which names its outputs.
+# BASE OF THE METAL-ONLY CHANGE
+# Release 1.2 is a metal-only change of the routed layout of release 1.1. That layout is
+# rebuilt by the unchanged flow from the RTL of release 1.1, which is rtl/ with the
+# change of eco/row_cap.patch taken back. Its hashes must equal those of the release.
+BASE_DIR = build/base
+BASE_RTL = $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL))
+BASE_SYNTH_DIR = $(BASE_DIR)/synth
+BASE_NETLIST = $(BASE_SYNTH_DIR)/vffn.v
+ROW_CAP_PATCH = eco/row_cap.patch
+BASE_HASHES = eco/base_release_1_1.sha256
+
+$(eval $(call content_stamp,$(BASE_DIR)/rtl.sha,$(RTL) $(ROW_CAP_PATCH)))
+
+$(BASE_RTL) &: $(BASE_DIR)/rtl.sha
+	@rm -rf $(BASE_DIR)/rtl
+	@mkdir -p $(BASE_DIR)/rtl
+	@cp $(RTL) $(BASE_DIR)/rtl/
+	patch -R -p1 -s -d $(BASE_DIR) < $(ROW_CAP_PATCH)
+
+$(eval $(call content_stamp,$(BASE_SYNTH_DIR)/inputs.sha,\
+  $(BASE_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS)))
+
+$(BASE_NETLIST): $(BASE_SYNTH_DIR)/inputs.sha
+	$(call synthesize,$(BASE_SYNTH_DIR),,$(BASE_RTL))
+
+# The derived RTL must be that of the release, file for file.
+.PHONY: check-base-rtl
+
+check-base-rtl: $(BASE_RTL)
+	@grep '  rtl/' $(BASE_HASHES) | (cd $(BASE_DIR) && sha256sum --quiet -c -) \
+	  && echo "BASE RTL equals release 1.1" || { echo "BASE RTL differs from release 1.1"; exit 1; }
+
+# Physical stages come from the flow's own include, which names its outputs. They lay
+# out the base alone; the 1.2 RTL is never placed.
+FLOW_NETLIST = $(BASE_NETLIST)
 -include flow/flow.mk
 PLACE_NETLIST ?= build/place/vffn.v
 PLACE_DEF ?= build/place/vffn.def
 
-all: handoff check-views picture equiv-synth equiv-place early
+all: handoff check-views picture equiv-synth equiv-place equiv-final base-hashes eco-plan early
 
 ci: bench place equiv-place early check-floorplan
 
@@ -71,12 +105,39 @@ build/equiv/synth/pass: build/equiv/synth/inputs.sha
 equiv-place: build/equiv/place/pass
 
 $(eval $(call content_stamp,build/equiv/place/inputs.sha,\
-  $(PLACE_NETLIST) $(SYNTH_NETLIST) $(RTL) $(EQUIV_PLACE_JOB) tools/tools.mk scripts/drop_ports.py,\
+  $(PLACE_NETLIST) $(BASE_NETLIST) $(BASE_RTL) $(EQUIV_PLACE_JOB) tools/tools.mk scripts/drop_ports.py,\
   $(TOOL_VERSIONS)))
 
 build/equiv/place/pass: build/equiv/place/inputs.sha
-	$(call prove_equal,build/equiv/place/job,$(PLACE_NETLIST),$(EQUIV_PLACE_JOB),scan_out)
+	$(call prove_equal,build/equiv/place/job,$(PLACE_NETLIST),$(EQUIV_PLACE_JOB),scan_out,$(BASE_RTL),$(BASE_SYNTH_DIR))
 	@touch $@
+
+# The changed layout against the 1.2 RTL
+equiv-final: build/equiv/final/pass
+
+$(eval $(call content_stamp,build/equiv/final/inputs.sha,\
+  $(FINAL_DIR)/vffn.v $(SYNTH_NETLIST) $(RTL) $(EQUIV_PLACE_JOB) tools/tools.mk scripts/drop_ports.py,\
+  $(TOOL_VERSIONS)))
+
+build/equiv/final/pass: build/equiv/final/inputs.sha
+	$(call prove_equal,build/equiv/final/job,$(FINAL_DIR)/vffn.v,$(EQUIV_PLACE_JOB),scan_out,,$(BASE_SYNTH_DIR))
+	@touch $@
+
+# BASE HASHES AND CHANGE LIST
+# Both are committed in eco/ and compared by sign-off with the ones of each build.
+.PHONY: base-hashes eco-plan
+
+base-hashes: $(BASE_DIR)/release_1_1.sha256
+
+$(BASE_DIR)/release_1_1.sha256: $(BASE_RTL) $(BASE_DEF) $(BASE_GDS) scripts/base_hashes.sh
+	scripts/base_hashes.sh $(BASE_DIR)/rtl $(BASE_DEF) $(BASE_GDS) > $@
+	@cmp -s $@ $(BASE_HASHES) && echo "BASE equals release 1.1" || echo "BASE differs from release 1.1, see $@"
+
+eco-plan: $(ECO_DIR)/plan/changes.csv
+
+$(ECO_DIR)/plan/changes.csv: $(BASE_DEF) scripts/eco_plan.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_plan.py --def $(BASE_DEF) --output $@
 
 # SIGN-OFF
 early: build/signoff/early.pass
@@ -102,18 +163,18 @@ build/signoff/bench.pass: build/signoff/bench.sha
 	@touch $@
 
 # SIGN-OFF OF THE WHOLE BLOCK
-# Every stage from synthesis to GDS with the routed ECO stage, the project's own checks,
+# The base from synthesis to GDS, the metal-only change on it, the project's own checks,
 # then the sign-off command. Only SIGNOFF PASS with every own check passing is signed off.
 OWN_CHECKS = clock-report metrics ir-estimate spare-map check-pin-access scan-sim xprop-sim xprop-gates engine-checks power
 
-signoff: gds handoff check-views
+signoff: gds handoff check-views base-hashes eco-plan equiv-final
 	$(MAKE) $(OWN_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/vffn
 
 # RELEASE
 # The same build and checks with the views checked, then the sign-off command's release
 # bars, under which nothing may stay open.
-release: gds handoff check-views
+release: gds handoff check-views base-hashes eco-plan equiv-final
 	$(MAKE) $(OWN_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out build/signoff/release
 
@@ -142,6 +203,6 @@ drc-draws: gds
 	  $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/drc)
 
 clean:
-	rm -rf $(SYNTH_DIR) build/equiv build/signoff/early.* build/signoff/bench.*
+	rm -rf $(SYNTH_DIR) $(BASE_DIR) build/equiv build/signoff/early.* build/signoff/bench.*
 
 FORCE:
