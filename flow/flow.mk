@@ -92,15 +92,21 @@ $(FLOW_BUILD)/final/vffn.png: $(FLOW_BUILD)/final/vffn.def flow/picture.py
 
 CTS_DIR = $(FLOW_BUILD)/cts
 ROUTE_DIR = $(FLOW_BUILD)/route
+BASE_FINAL_DIR = $(FLOW_BUILD)/base/final
+BASE_DEF = $(BASE_FINAL_DIR)/vffn.def
+BASE_GDS = $(BASE_FINAL_DIR)/vffn.gds
+ECO_DIR = $(FLOW_BUILD)/eco
 FINAL_DIR = $(FLOW_BUILD)/final
 FINAL_DEF = $(FINAL_DIR)/vffn.def
 FINAL_GDS = $(FINAL_DIR)/vffn.gds
 
-.PHONY: cts route eco final gds clock-report metrics ir-estimate spare-map
+.PHONY: cts route eco base-final base-gds metal final gds clock-report metrics ir-estimate spare-map
 
 cts: $(CTS_DIR)/vffn.odb
 route: $(ROUTE_DIR)/vffn.odb
 eco: $(ROUTE_DIR)/eco.odb
+base-final: $(BASE_FINAL_DIR)/vffn.odb
+base-gds: $(BASE_GDS)
 final: $(FINAL_DIR)/vffn.odb
 gds: $(FINAL_GDS)
 
@@ -144,25 +150,59 @@ $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sha
 	  REPORTS=$(ROUTE_DIR)/eco_reports)
 	@cat $(ROUTE_DIR)/eco_reports/timing.rpt
 
-# FILL AND FINAL VIEWS
-$(eval $(call content_stamp,$(FINAL_DIR)/inputs.sha,\
+# FILL AND VIEWS OF THE BASE
+# The layout of release 1.1, on which release 1.2 is a metal-only change.
+$(eval $(call content_stamp,$(BASE_FINAL_DIR)/inputs.sha,\
   $(ROUTE_DIR)/eco.odb flow/finish.tcl $(FLOW_CORNERS) $(TIMING_SDC)))
 
-$(FINAL_DIR)/vffn.odb: $(FINAL_DIR)/inputs.sha
-	$(call run_stage,flow/finish.tcl,$(FINAL_DIR)/finish.log,\
-	  INPUT_DB=$(ROUTE_DIR)/eco.odb OUTPUT=$(FINAL_DIR)/vffn SDC=$(FLOW_SDC) REPORTS=$(FINAL_DIR)/reports)
-	@cat $(FINAL_DIR)/reports/timing.rpt
+$(BASE_FINAL_DIR)/vffn.odb: $(BASE_FINAL_DIR)/inputs.sha
+	$(call run_stage,flow/finish.tcl,$(BASE_FINAL_DIR)/finish.log,\
+	  INPUT_DB=$(ROUTE_DIR)/eco.odb OUTPUT=$(BASE_FINAL_DIR)/vffn SDC=$(FLOW_SDC) REPORTS=$(BASE_FINAL_DIR)/reports)
+	@cat $(BASE_FINAL_DIR)/reports/timing.rpt
+
+$(BASE_DEF): $(BASE_FINAL_DIR)/vffn.odb
+
+# METAL-ONLY CHANGE
+# The change list of eco/ on the base: spare cells take the new logic, the changed nets
+# are routed in a session of their own with every other net held as special wiring, and
+# their wires are spliced into the base. No cell is added, moved or resized.
+ECO_CHANGES = eco/changes.csv
+ECO_SCRIPTS = flow/metal_apply.tcl flow/metal_route.tcl flow/metal_final.tcl scripts/eco_splice.py \
+  scripts/def_layer_diff.py
+
+$(eval $(call content_stamp,$(ECO_DIR)/inputs.sha,\
+  $(BASE_FINAL_DIR)/vffn.odb $(ECO_CHANGES) $(ECO_SCRIPTS) $(FLOW_SETUP) $(FLOW_CORNERS) $(TIMING_SDC)))
+
+$(FINAL_DIR)/vffn.odb: $(ECO_DIR)/inputs.sha
+	$(call run_stage,flow/metal_apply.tcl,$(ECO_DIR)/apply.log,\
+	  INPUT_DB=$(BASE_FINAL_DIR)/vffn.odb CHANGES=$(ECO_CHANGES) OUTPUT=$(ECO_DIR)/patched)
+	$(call run_stage,flow/metal_route.tcl,$(ECO_DIR)/route.log,\
+	  INPUT_DEF=$(ECO_DIR)/patched.def NETS=$(ECO_DIR)/patched.nets OUTPUT=$(ECO_DIR)/routed \
+	  REPORTS=$(ECO_DIR)/reports)
+	@cat $(ECO_DIR)/reports/drc_count.rpt
+	python3 scripts/eco_splice.py --patched $(ECO_DIR)/patched.def --routed $(ECO_DIR)/routed.def \
+	  --nets $(ECO_DIR)/patched.nets --output $(ECO_DIR)/spliced.def
+	$(call run_stage,flow/metal_final.tcl,$(FINAL_DIR)/final.log,\
+	  INPUT_DEF=$(ECO_DIR)/spliced.def OUTPUT=$(FINAL_DIR)/vffn SDC=$(FLOW_SDC) REPORTS=$(FINAL_DIR)/reports)
+	@cat $(FINAL_DIR)/reports/timing.rpt $(FINAL_DIR)/reports/new_paths.rpt
+	python3 scripts/def_layer_diff.py --base $(BASE_DEF) --changed $(FINAL_DEF) --output $(FINAL_DIR)/reports/layer_diff.rpt
 
 $(FINAL_DEF): $(FINAL_DIR)/vffn.odb
 
 # GDS
-$(eval $(call content_stamp,$(FINAL_DIR)/gds.sha,$(FINAL_DEF) flow/gds.py))
+# $(1) folder of the layout
+define gds_stage
+$$(eval $$(call content_stamp,$(1)/gds.sha,$(1)/vffn.def flow/gds.py))
 
-$(FINAL_GDS): $(FINAL_DIR)/gds.sha
-	@echo "flow/gds.py into $@"
-	@klayout -b -r flow/gds.py -rd def=$(FINAL_DEF) -rd platform=$(PLATFORM_DIR) -rd output=$@ \
-	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; echo "flow/gds.py failed, see $(FINAL_DIR)/gds.log"; exit 1; }
-	@tail -n 3 $(FINAL_DIR)/gds.log
+$(1)/vffn.gds: $(1)/gds.sha
+	@echo "flow/gds.py into $$@"
+	@klayout -b -r flow/gds.py -rd def=$(1)/vffn.def -rd platform=$$(PLATFORM_DIR) -rd output=$$@ \
+	  > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; echo "flow/gds.py failed, see $(1)/gds.log"; exit 1; }
+	@tail -n 3 $(1)/gds.log
+endef
+
+$(eval $(call gds_stage,$(BASE_FINAL_DIR)))
+$(eval $(call gds_stage,$(FINAL_DIR)))
 
 # MEASUREMENTS
 # Each runs on every call and fails on a target that is missed. They measure the
@@ -196,10 +236,13 @@ ir-estimate:
 	  INPUT_DB=$(IR_DB) SDC=$(FLOW_SDC) REPORT=$(FINAL_DIR)/reports/ir.rpt)
 	@cat $(FINAL_DIR)/reports/ir.rpt
 
-# Every spare fixed, tied and open, and its map
+# Every free spare fixed where the base has it, tied and open, each used one on the
+# nets of the change list, and the map
+SPARE_MAP = python3 scripts/spare_map.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --changes $(ECO_CHANGES) --base $(BASE_DEF)
+
 spare-map:
-	$(call need_inputs,$@,$(FINAL_DEF))
-	python3 scripts/spare_map.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --output $(FINAL_DIR)/reports/spares.csv
+	$(call need_inputs,$@,$(FINAL_DEF) $(BASE_DEF))
+	$(SPARE_MAP) --output $(FINAL_DIR)/reports/spares.csv
 
 # DAMAGED DATABASE
 # For the fault check of sign-off only: a script of tests/faults rewrites the measured
@@ -232,7 +275,7 @@ $(FINAL_DIR)/vffn.v $(FINAL_DIR)/vffn.spef: $(FINAL_DIR)/vffn.odb
 
 $(eval $(call content_stamp,$(HANDOFF_WORK)/inputs.sha,\
   $(FINAL_DIR)/vffn.odb $(FINAL_DIR)/vffn.v $(FINAL_DIR)/vffn.spef $(FINAL_GDS) flow/views.tcl flow/pin_cutouts.tcl \
-  flow/mode_sdc.tcl $(FINAL_DEF) scripts/spare_map.py \
+  flow/mode_sdc.tcl $(FINAL_DEF) $(BASE_DEF) $(ECO_CHANGES) scripts/spare_map.py \
   $(FLOW_CORNERS) $(TIMING_SDC) $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)))
 
 # The kit has one set of RC rules, so the parasitics of every corner are the one
@@ -257,12 +300,12 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_WORK)/inputs.sha
 	    || { tail -20 $$log; echo "flow/mode_sdc.tcl failed, see $$log"; exit 1; }; \
 	done
 	@for process in $(VIEW_PROCESSES); do \
-	  sed -e '1,20{/^\*PROGRAM /s|.*|*PROGRAM "flow/finish.tcl"|;/^\*VERSION /s|.*|*VERSION ""|}' \
+	  sed -e '1,20{/^\*PROGRAM /s|.*|*PROGRAM "flow/metal_final.tcl"|;/^\*VERSION /s|.*|*VERSION ""|}' \
 	    $(FINAL_DIR)/vffn.spef > $(HANDOFF_DIR)/vffn_$$process.spef; \
 	done
 	cp $(FINAL_DIR)/vffn.v $(HANDOFF_DIR)/vffn.v
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/vffn.gds
-	python3 scripts/spare_map.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --output $(HANDOFF_DIR)/vffn_spares.csv
+	$(SPARE_MAP) --output $(HANDOFF_DIR)/vffn_spares.csv
 
 # VIEW CHECK
 # Each view is read by the tool that takes it, against the platform's files, one corner
