@@ -1,4 +1,4 @@
-"""Spare-cell map of the final layout, for metal-only changes."""
+"""Spare-cell map of the final layout, for metal-only changes, with the spares that a change uses."""
 
 import argparse
 import math
@@ -9,6 +9,8 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--def", dest="def_path", required=True)
 parser.add_argument("--output", required=True)
 parser.add_argument("--lef", nargs="+", required=True, help="cell LEF files")
+parser.add_argument("--changes", help="change list of a metal-only change, whose spares are in use")
+parser.add_argument("--base", help="DEF of the layout that the change starts from")
 arguments = parser.parse_args()
 
 # PIN DIRECTIONS FROM THE CELL LEFS
@@ -59,9 +61,40 @@ def unit_of(register):
         return lane.group(1)
     return register.split(".")[0] if "." in register else "top"
 
+# SPARES IN USE
+# A pin that the change list moves must be on its new net. The list's first line
+# names its generator, the second its columns.
+used = {}
+if arguments.changes:
+    rows = [line.rstrip("\n").split(",") for line in open(arguments.changes)][2:]
+    for row in rows:
+        if len(row) != 5:
+            sys.exit(f"spare map: {arguments.changes} has a line of {len(row)} fields")
+        inst, pin, _, new, function = row
+        if inst.startswith("spare_"):
+            used.setdefault(inst, {"pins": {}, "function": function})["pins"][pin] = new
+    if not used:
+        sys.exit(f"spare map: {arguments.changes} uses no spare")
+
+# PLACES OF THE START
+moved = []
+if arguments.base:
+    base_text = open(arguments.base).read()
+    base_section = base_text[base_text.index("\nCOMPONENTS"):base_text.index("END COMPONENTS")]
+    base_spares = {name.replace("\\", ""): (master, (int(x), int(y)), orientation)
+                   for name, master, _, x, y, orientation in placed.findall(base_section)
+                   if name.startswith("spare_")}
+    if len(base_spares) != len(spares):
+        sys.exit(f"spare map: the start holds {len(base_spares)} spares, the layout {len(spares)}")
+    for name, master, _, (x, y), orientation in spares:
+        if base_spares.get(name) != (master, (round(x * dbu), round(y * dbu)), orientation):
+            moved.append(name)
+if moved:
+    sys.exit(f"spare map: {len(moved)} spare cells moved or changed since the start, such as {moved[0]}")
+
 # FIXED, TIED AND OPEN
-# Every functional input of a spare is on its cluster's tie net and every output
-# is open, but for the chain output of a spare flop.
+# Every functional input of an unused spare is on its cluster's tie net and every
+# output is open, but for the chain output of a spare flop.
 unfixed = [name for name, _, status, _, _ in spares if status != "FIXED"]
 if unfixed:
     sys.exit(f"spare map: {len(unfixed)} spare cells are not fixed, such as {unfixed[0]}")
@@ -88,25 +121,33 @@ for name, master, _, _, _ in spares:
             faults.append(f"{name} does not drive {cluster}_low")
         continue
     flop = master.startswith("SDFH")
+    listed = used.get(name, {"pins": {}})["pins"]
     for pin, direction in directions[master].items():
         net = connected.get(pin)
-        if flop and pin in ("CLK", "SE", "SI", "QN"):
+        if pin in listed:
+            if net != listed[pin]:
+                faults.append(f"{name}/{pin} is on {net}, the change list gives {listed[pin]}")
+        elif flop and pin in ("CLK", "SE", "SI", "QN"):
             if net is None:
                 faults.append(f"{name}/{pin} is open, off the clock or the chain")
         elif direction == "INPUT" and net != f"{cluster}_low":
             faults.append(f"{name}/{pin} is on {net}, not tied")
         elif direction == "OUTPUT" and net is not None:
             faults.append(f"{name}/{pin} drives {net}")
+unknown = sorted(set(used) - {name for name, _, _, _, _ in spares})
+if unknown:
+    faults.append(f"the change list uses {unknown[0]}, which is no spare of the layout")
 if faults:
     sys.exit(f"spare map: {len(faults)} spare pins are used, such as {faults[0]}")
 
 # MAP
 lines = ["# Written by scripts/spare_map.py (make handoff) from the final layout",
-         "instance,cell,x_um,y_um,orientation,nearest_unit,nearest_register_um"]
+         "instance,cell,x_um,y_um,orientation,nearest_unit,nearest_register_um,use"]
 for name, master, _, (x, y), orientation in sorted(spares):
     register, (rx, ry) = min(registers, key=lambda item: (item[1][0] - x) ** 2 + (item[1][1] - y) ** 2)
     distance = math.hypot(rx - x, ry - y)
-    lines.append(f"{name},{master},{x:.3f},{y:.3f},{orientation},{unit_of(register)},{distance:.1f}")
+    use = used[name]["function"] if name in used else "free"
+    lines.append(f"{name},{master},{x:.3f},{y:.3f},{orientation},{unit_of(register)},{distance:.1f},{use}")
 with open(arguments.output, "w") as output:
     output.write("\n".join(lines) + "\n")
 
@@ -114,13 +155,16 @@ with open(arguments.output, "w") as output:
 # Distance from each register to the nearest spare flop and to the nearest
 # spare NAND2, the two kinds that most fixes need.
 def reach(kind):
-    points = [point for name, master, _, point, _ in spares if master.startswith(kind)]
+    points = [point for name, master, _, point, _ in spares if master.startswith(kind) and name not in used]
     distances = sorted((min(math.hypot(px - x, py - y) for px, py in points), register)
                        for register, (x, y) in registers)
     return distances[int(0.95 * len(distances))][0], distances[-1]
 
 clusters = {name.split("_")[1] for name, _, _, _, _ in spares}
 print(f"SPARES {len(spares)} cells in {len(clusters)} clusters, mapped to {arguments.output}")
+for name in sorted(used):
+    print(f"SPARES in use: {name} ({used[name]['function']})")
+print(f"SPARES {len(used)} in use, {len(spares) - len(used)} free and tied")
 for kind in ("SDFH", "NAND2"):
     typical, (distance, register) = reach(kind)
     print(f"SPARES nearest spare {kind}: within {typical:.1f} um of 95% of the registers, "
