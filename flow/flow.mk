@@ -4,6 +4,7 @@ FLOW_SDC ?= constraints/func.sdc
 FLOW_BUILD ?= build
 PLACE_DENSITY ?= 0.6
 CELL_AREA ?=
+ECO_CHANGES = eco/changes.csv
 
 FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
 SCAN_DIR = $(FLOW_BUILD)/scan
@@ -86,9 +87,10 @@ check-floorplan: $(PLACE_DIR)/vffn.odb
 # PICTURE
 picture: $(FLOW_BUILD)/final/vffn.png
 
-# Cells coloured by unit, macros dark, fill and taps left out
-$(FLOW_BUILD)/final/vffn.png: $(FLOW_BUILD)/final/vffn.def flow/picture.py
-	PICTURE_DEF=$< PICTURE=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/picture.py
+# Cells coloured by unit, macros dark, spares black, fill and taps left out, and the
+# spares and wires of the metal-only change on top
+$(FLOW_BUILD)/final/vffn.png: $(FLOW_BUILD)/final/vffn.def flow/picture.py $(ECO_CHANGES)
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_CHANGES=$(ECO_CHANGES) PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/picture.py
 
 CTS_DIR = $(FLOW_BUILD)/cts
 ROUTE_DIR = $(FLOW_BUILD)/route
@@ -166,7 +168,6 @@ $(BASE_DEF): $(BASE_FINAL_DIR)/vffn.odb
 # The change list of eco/ on the base: spare cells take the new logic, the changed nets
 # are routed in a session of their own with every other net held as special wiring, and
 # their wires are spliced into the base. No cell is added, moved or resized.
-ECO_CHANGES = eco/changes.csv
 ECO_SCRIPTS = flow/metal_apply.tcl flow/metal_route.tcl flow/metal_final.tcl scripts/eco_splice.py \
   scripts/def_layer_diff.py
 
@@ -181,9 +182,12 @@ $(FINAL_DIR)/vffn.odb: $(ECO_DIR)/inputs.sha
 	  REPORTS=$(ECO_DIR)/reports)
 	@cat $(ECO_DIR)/reports/drc_count.rpt
 	python3 scripts/eco_splice.py --patched $(ECO_DIR)/patched.def --routed $(ECO_DIR)/routed.def \
-	  --nets $(ECO_DIR)/patched.nets --output $(ECO_DIR)/spliced.def
+	  --nets $(ECO_DIR)/patched.nets --output $(ECO_DIR)/spliced.def --wires $(ECO_DIR)/wires.txt
 	$(call run_stage,flow/metal_final.tcl,$(FINAL_DIR)/final.log,\
-	  INPUT_DEF=$(ECO_DIR)/spliced.def OUTPUT=$(FINAL_DIR)/vffn SDC=$(FLOW_SDC) REPORTS=$(FINAL_DIR)/reports)
+	  INPUT_DB=$(ECO_DIR)/patched.odb WIRES=$(ECO_DIR)/wires.txt OUTPUT=$(FINAL_DIR)/vffn SDC=$(FLOW_SDC) \
+	  REPORTS=$(FINAL_DIR)/reports)
+	@cmp -s $(FINAL_DEF) $(ECO_DIR)/spliced.def \
+	  || { echo "the final DEF is not the spliced one, see $(FINAL_DEF) and $(ECO_DIR)/spliced.def"; exit 1; }
 	@cat $(FINAL_DIR)/reports/timing.rpt $(FINAL_DIR)/reports/new_paths.rpt
 	python3 scripts/def_layer_diff.py --base $(BASE_DEF) --changed $(FINAL_DEF) --output $(FINAL_DIR)/reports/layer_diff.rpt
 

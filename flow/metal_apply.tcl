@@ -70,5 +70,6 @@ foreach name $touched {
 set out [open $::env(OUTPUT).nets w]
 puts $out [join $touched "\n"]
 close $out
+write_db $::env(OUTPUT).odb
 write_def $::env(OUTPUT).def
 puts "ECO APPLY $moved pins moved, [llength $touched] nets to route, $routed_before of them routed in the base"

@@ -1,6 +1,69 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-read_def $::env(INPUT_DEF)
+# The database of the base with the new connections, so that every other object
+# keeps its order and attributes, and the wires of the changed nets as routed
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+set list [open $::env(WIRES)]
+set statements [split [read $list] "\n"]
+close $list
+
+set encoder [odb::dbWireEncoder]
+set net "NULL"
+set encoded 0
+foreach statement [concat $statements {{net END}}] {
+  set words [split [string trim $statement]]
+  switch -- [lindex $words 0] {
+    net {
+      if {$net ne "NULL"} {
+        $encoder end
+        incr encoded
+      }
+      if {[lindex $words 1] eq "END"} {
+        break
+      }
+      set net [$block findNet [lindex $words 1]]
+      if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+        stage_error "net [lindex $words 1] is missing or already has wires"
+      }
+      $encoder begin [odb::dbWire_create $net]
+    }
+    path {
+      set layer [$tech findLayer [lindex $words 1]]
+      if {$layer eq "NULL"} {
+        stage_error "no layer [lindex $words 1]"
+      }
+      $encoder newPath $layer ROUTED
+    }
+    point {
+      $encoder addPoint {*}[lrange $words 1 end]
+    }
+    rect {
+      $encoder addRect {*}[lrange $words 1 end]
+    }
+    via {
+      set via [$tech findVia [lindex $words 1]]
+      if {$via ne "NULL"} {
+        $encoder addTechVia $via
+      } else {
+        set via [$block findVia [lindex $words 1]]
+        if {$via eq "NULL"} {
+          stage_error "no via [lindex $words 1]"
+        }
+        $encoder addVia $via
+      }
+    }
+    "" {
+    }
+    default {
+      stage_error "unread wiring statement: $statement"
+    }
+  }
+}
+puts "ECO FINAL wires of $encoded nets encoded"
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

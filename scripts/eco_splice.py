@@ -9,6 +9,7 @@ parser.add_argument("--patched", required=True, help="base DEF with the new conn
 parser.add_argument("--routed", required=True, help="DEF of the routing session")
 parser.add_argument("--nets", required=True, help="the changed nets, one a line")
 parser.add_argument("--output", required=True)
+parser.add_argument("--wires", required=True, help="the changed nets' wiring, a statement a line, for the database")
 arguments = parser.parse_args()
 
 
@@ -77,6 +78,49 @@ for via in sorted(used):
         added.append(routed_vias[via])
 via_body = patched_vias.group(2) + "".join(added)
 via_count = int(patched_vias.group(1)) + len(added)
+
+# WIRING FOR THE DATABASE
+# Each wiring statement becomes a path: its layer, points (a star repeats the last
+# coordinate), a via at the end, or a patch rectangle relative to the last point.
+wires = []
+for name in changed:
+    wires.append(f"net {name}")
+    routing = routed_nets[name].split("+ ROUTED", 1)
+    if len(routing) == 1:
+        continue
+    for statement in re.split(r"\bNEW\b", routing[1].rstrip().rstrip(";")):
+        words = statement.replace("(", " ( ").replace(")", " ) ").split()
+        if not words:
+            fail(f"net {name} has an empty wiring statement")
+        wires.append(f"path {words[0]}")
+        position = 1
+        last = None
+        while position < len(words):
+            word = words[position]
+            if word == "(":
+                close = words.index(")", position)
+                values = words[position + 1:close]
+                if len(values) not in (2, 3):
+                    fail(f"net {name}: point {' '.join(values)}")
+                x = last[0] if values[0] == "*" else values[0]
+                y = last[1] if values[1] == "*" else values[1]
+                last = (x, y)
+                wires.append(f"point {x} {y}" + (f" {values[2]}" if len(values) == 3 else ""))
+                position = close + 1
+            elif word == "RECT":
+                close = words.index(")", position)
+                values = words[position + 2:close]
+                if len(values) != 4:
+                    fail(f"net {name}: patch {' '.join(values)}")
+                wires.append("rect " + " ".join(values))
+                position = close + 1
+            elif re.fullmatch(r"[A-Za-z]\w*", word) and word not in ("MASK", "VIRTUAL", "TAPER", "TAPERRULE", "STYLE"):
+                wires.append(f"via {word}")
+                position += 1
+            else:
+                fail(f"net {name}: the splice does not read '{word}'")
+with open(arguments.wires, "w") as output:
+    output.write("\n".join(wires) + "\n")
 
 text = patched[:patched_vias.start()] + f"VIAS {via_count} ;\n{via_body}END VIAS\n" + patched[patched_vias.end():]
 patched_nets = section(text, "NETS")
