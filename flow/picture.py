@@ -43,12 +43,24 @@ units = [
 other_colour = 0xb8b8b8
 macro_colour = 0x303030
 spare_colour = 0x000000
+change_colour = 0xff00c8
+
+# A metal-only change, if one is given, shows its spares and wires on top.
+changed_spares = set()
+changed_nets = set()
+if os.environ.get("PICTURE_CHANGES"):
+    for line in open(os.environ["PICTURE_CHANGES"]).read().splitlines()[2:]:
+        inst, _, old, new, _ = line.split(",")
+        if inst.startswith("spare_"):
+            changed_spares.add(inst)
+        changed_nets.update(net for net in (old, new) if net and not net.endswith("_low"))
 
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("vffn")
 layers = {}
-for unit, colour in units + [("other", other_colour), ("macro", macro_colour), ("spare", spare_colour), ("die", 0x000000)]:
+for unit, colour in units + [("other", other_colour), ("macro", macro_colour), ("spare", spare_colour), ("die", 0x000000),
+                             ("change", change_colour)]:
     layers[unit] = layout.layer(len(layers) + 1, 0)
 
 # COMPONENTS
@@ -74,6 +86,10 @@ for name, master, x, y, orientation in placed.findall(section):
     # Spare cells are drawn half a micron larger, so that each cluster shows as a dot.
     if master.startswith("fake"):
         unit = "macro"
+    elif name in changed_spares:
+        top.shapes(layers["change"]).insert(db.DBox(left - 0.5, bottom - 0.5, left + cell_width + 0.5, bottom + cell_height + 0.5))
+        count += 1
+        continue
     elif name.startswith("spare_"):
         top.shapes(layers["spare"]).insert(db.DBox(left - 0.5, bottom - 0.5, left + cell_width + 0.5, bottom + cell_height + 0.5))
         count += 1
@@ -83,13 +99,29 @@ for name, master, x, y, orientation in placed.findall(section):
     top.shapes(layers[unit]).insert(db.DBox(left, bottom, left + cell_width, bottom + cell_height))
     count += 1
 
+# WIRES OF THE CHANGE
+nets_start = text.index("\nNETS ")
+nets = text[nets_start:text.index("END NETS", nets_start)]
+for match in re.finditer(r"^\s*- (\S+)(.*?);\s*$", nets, re.S | re.M):
+    if match.group(1) not in changed_nets:
+        continue
+    for statement in re.split(r"\+ ROUTED|\bNEW\b", match.group(2))[1:]:
+        points = []
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", statement.split("RECT")[0]):
+            last = points[-1] if points else (0.0, 0.0)
+            points.append((last[0] if x == "*" else float(x) / units_per_um,
+                           last[1] if y == "*" else float(y) / units_per_um))
+        if len(points) > 1:
+            top.shapes(layers["change"]).insert(db.DPath([db.DPoint(*point) for point in points], 0.5))
+
 # RENDERING
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
 view.max_hier()
-colours = dict(units + [("other", other_colour), ("macro", macro_colour), ("spare", spare_colour), ("die", 0x000000)])
+colours = dict(units + [("other", other_colour), ("macro", macro_colour), ("spare", spare_colour), ("die", 0x000000),
+                        ("change", change_colour)])
 for index, layer in enumerate(view.each_layer()):
     unit = next(unit for unit, number in layers.items() if layout.get_info(number).layer == layer.source_layer)
     layer.fill_color = colours[unit]
