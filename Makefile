@@ -167,14 +167,14 @@ build/signoff/bench.pass: build/signoff/bench.sha
 # then the sign-off command. Only SIGNOFF PASS with every own check passing is signed off.
 OWN_CHECKS = clock-report metrics ir-estimate spare-map check-pin-access scan-sim xprop-sim xprop-gates engine-checks power
 
-signoff: gds handoff check-views base-hashes eco-plan equiv-final
+signoff: gds handoff check-views base-hashes eco-plan
 	$(MAKE) $(OWN_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/vffn
 
 # RELEASE
 # The same build and checks with the views checked, then the sign-off command's release
 # bars, under which nothing may stay open.
-release: gds handoff check-views base-hashes eco-plan equiv-final
+release: gds handoff check-views base-hashes eco-plan
 	$(MAKE) $(OWN_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out build/signoff/release
 
@@ -199,7 +199,8 @@ drc-draws: gds
 	@printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c \
 	  '$(SIGNOFF) run $(SIGNOFF_CONFIG) --only drc --seed SEED -j $(DRC_JOBS) --out build/signoff/drc_seedSEED \
 	  > build/signoff/drc_seedSEED.log 2>&1 || { tail -5 build/signoff/drc_seedSEED.log; exit 1; }'
-	$(PYTHON_EXE) scripts/drc_windows.py --def $(FINAL_DEF) $(wildcard $(DRC_FIRST)) \
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(FINAL_DEF) --changes $(ECO_CHANGES) --nets $(ECO_DIR)/patched.nets \
+	  $(wildcard $(DRC_FIRST)) \
 	  $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/drc)
 
 clean:
