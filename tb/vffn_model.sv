@@ -11,15 +11,19 @@ package vffn_model;
 
   // CONFIGURATION
 
+  // A token keeps the fields that it was started with, but row_cap acts on the block from its beat on
+  // and changes only when requests are raised, never a result.
   typedef struct packed {
     logic [30:0] threshold;
     logic [4:0]  gate_shift;
     logic [4:0]  up_shift;
     logic [4:0]  hid_shift;
     logic [6:0]  groups;
+    logic        row_cap;       // at most two row requests outstanding
   } config_t;
 
-  localparam logic [63:0] CONFIG_FIELDS = 64'h7F1F_1F1F_7FFF_FFFF;
+  localparam int ROW_CAP_BIT = 37;
+  localparam logic [63:0] CONFIG_FIELDS = 64'h7F1F_1F3F_7FFF_FFFF;
 
   function automatic config_t reset_config();
     config_t c;
@@ -28,17 +32,19 @@ package vffn_model;
     c.up_shift = '0;
     c.hid_shift = '0;
     c.groups = 7'd31;
+    c.row_cap = 1'b0;
     return c;
   endfunction
 
   function automatic config_t make_config(int threshold, int gate_shift, int up_shift, int hid_shift,
-                                          int groups);
+                                          int groups, bit row_cap = 0);
     config_t c;
     c.threshold = threshold[30:0];
     c.gate_shift = gate_shift[4:0];
     c.up_shift = up_shift[4:0];
     c.hid_shift = hid_shift[4:0];
     c.groups = groups[6:0];
+    c.row_cap = row_cap;
     return c;
   endfunction
 
@@ -49,10 +55,12 @@ package vffn_model;
     c.up_shift = beat[44:40];
     c.hid_shift = beat[52:48];
     c.groups = beat[62:56];
+    c.row_cap = beat[ROW_CAP_BIT];
     return c;
   endfunction
 
-  // Reserved bits are taken from filler, so a beat can carry junk where the block must ignore it.
+  // Reserved bits are taken from filler, so a beat can carry junk where the block must ignore it. Bit 37
+  // is a field and never junk, because a stray cap would slow every later request.
   function automatic logic [63:0] encode_config(config_t c, logic [63:0] filler = '0);
     logic [63:0] beat;
     beat = filler & ~CONFIG_FIELDS;
@@ -61,6 +69,7 @@ package vffn_model;
     beat[44:40] = c.up_shift;
     beat[52:48] = c.hid_shift;
     beat[62:56] = c.groups;
+    beat[ROW_CAP_BIT] = c.row_cap;
     return beat;
   endfunction
 

@@ -346,8 +346,9 @@ module vffn_tb;
 
     if (rst_n !== 1'b1 || hold) begin
       junk = junk256(traffic.next(), 1);
+      // Junk leaves the row cap clear, like every other beat of the existing traffic
       if (hold && (act_tvalid !== 1'b1 || act_hs)) begin
-        act_tdata <= junk[63:0];
+        act_tdata <= junk[63:0] & ~(64'd1 << ROW_CAP_BIT);
         act_tuser <= junk[64];
         act_tlast <= junk[65];
       end
