@@ -326,6 +326,10 @@ package vffn_model;
     bit user;
     bit last;
     int source;                 // token_data index, -1 for a configuration beat
+    int peak;                   // outstanding requests that those raised under this beat must reach
+    int wait_outstanding;       // offered once the last beat's peak is reached and this many are outstanding
+    bit after_requests;         // offered once every request of the tokens before it is taken
+    int wait_requests;          // that count of requests, from compute()
   } act_beat_t;
 
   typedef struct {
@@ -385,6 +389,9 @@ package vffn_model;
     int stall_beat = 0;         // result beat of that token at which the stall starts
     int stall_cycles = 0;
     bit test_mode = 0;          // the epoch runs with the reset synchronizer bypassed
+    int reset_peak = 0;         // peak of the requests raised before the first configuration beat
+    int token_latency[int];     // fixed fabric latency for the rows of a token
+    int spacing_tokens[$];      // tokens whose request spacing under the row cap is reported
 
     packet_t weights[$];
     packet_t rows[$];
@@ -403,28 +410,40 @@ package vffn_model;
       return designs.size() - 1;
     endfunction
 
-    function void add_config(config_t c, logic [63:0] filler = '0);
+    function void add_config(config_t c, logic [63:0] filler = '0, int peak = 0, int wait_outstanding = 0);
       act_beat_t b;
       b.data = encode_config(c, filler);
       b.user = 1;
       b.last = filler[0];
       b.source = -1;
+      b.peak = peak;
+      b.wait_outstanding = wait_outstanding;
+      b.after_requests = 0;
+      b.wait_requests = 0;
       act.push_back(b);
+    endfunction
+
+    function void hold_last_beat();
+      act[act.size() - 1].after_requests = 1;
     endfunction
 
     // An activation packet of a design. A config beat can be put before beat config_at.
     function void add_packet(int source, int beats = ACT_BEATS, bit last = 1, int config_at = -1,
-                             config_t c = reset_config());
+                             config_t c = reset_config(), int peak = 0, int wait_outstanding = 0);
       act_beat_t b;
       logic [255:0] junk;
       for (int i = 0; i < beats; i++) begin
         if (i == config_at)
-          add_config(c);
+          add_config(c, '0, peak, wait_outstanding);
         junk = junk256(designs[source].uid, i);
         b.data = i < ACT_BEATS ? designs[source].act_beat(i) : junk[63:0];
         b.user = 0;
         b.last = last && i == beats - 1;
         b.source = source;
+        b.peak = 0;
+        b.wait_outstanding = 0;
+        b.after_requests = 0;
+        b.wait_requests = 0;
         act.push_back(b);
       end
     endfunction
@@ -465,6 +484,7 @@ package vffn_model;
       int needed;
       int sent;
       int ordinal[$];
+      int tokens_before[int];
       byte xe[WIDTH];
       int up_sum;
       byte h;
@@ -476,6 +496,8 @@ package vffn_model;
       foreach (act[i]) begin
         if (act[i].user) begin
           pending = decode_config(act[i].data);
+          if (act[i].after_requests)
+            tokens_before[i] = tokens.size() + (frame.position > 0);
           continue;
         end
         e = frame.beat(act[i].last, act[i].source);
@@ -539,6 +561,10 @@ package vffn_model;
         error = "weight packet built from two sent packets";
       if (groups.size() != needed)
         error = $sformatf("weight framing gave %0d groups for %0d", groups.size(), needed);
+      foreach (tokens_before[i])
+        foreach (requests[k])
+          if (requests[k].token < tokens_before[i])
+            act[i].wait_requests = k + 1;
 
       // rows as sent, one packet for each request, with faults
       foreach (requests[i])
