@@ -3,7 +3,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 FLOW_BUILD ?= build
 CHECK_DIR ?= build/checks
 
-.PHONY: scan-sim xprop-sim xprop-gates xprop-synth xprop-final engine-checks
+.PHONY: scan-sim xprop-sim xprop-gates xprop-synth xprop-final engine-checks cap-mutants
 
 # SCAN SHIFT
 # The final netlist is preferred, the placed one serves before routing. Both need the
@@ -118,3 +118,20 @@ engine-checks:
 	  fi; \
 	done < $(ENGINE_RUNS); \
 	exit $$failed
+
+# ROW CAP MUTANTS
+# Each mutant of the row cap's lines runs in its own copy of the RTL through the runs that
+# carry the cap cases, and one that passes them all fails the check.
+# CAP_MUTANT_ARGS=+no_row_cap takes the cap cases out, for the check's own bad input.
+CAP_MUTANTS ?= tests/cases/row_cap_mutants.txt
+CAP_MUTANT_RUNS ?= +test=config_change +test=all_survive +test=reset
+CAP_MUTANT_ARGS ?=
+CAP_MUTANT_DIR ?= $(CHECK_DIR)/cap_mutants
+CAP_MUTANT_SIM = $(SIM) sim --top vffn_tb --seed 1 --threads 1 --build-threads 1 \
+  tb/vffn_model.sv tb/vffn_scenarios.sv tb/vffn_tb.sv {rtl} $(sort $(wildcard models/*.sv)) \
+  {args} $(CAP_MUTANT_ARGS) +period_ns=1
+
+cap-mutants:
+	@mkdir -p $(CAP_MUTANT_DIR)
+	@python3 tests/row_cap_mutants.py --mutants $(CAP_MUTANTS) --rtl rtl --work $(CAP_MUTANT_DIR) \
+	  --jobs $(THREADS) $(addprefix --run ,$(CAP_MUTANT_RUNS)) --command '$(CAP_MUTANT_SIM)'
