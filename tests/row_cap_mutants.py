@@ -47,8 +47,8 @@ def make_copy(rtl, folder, mutant=None):
     return None
 
 
-# A run passes as sign-off's bench takes it: exit 0, no BENCH FAIL, and BENCH PASS as the
-# last line past the simulator's own closing lines.
+# A run passes when it exits 0, prints no BENCH FAIL and its last line, past the simulator's
+# own closing lines, is BENCH PASS.
 def bench_verdict(log, status):
     lines = log.read_text(errors="replace").splitlines()
     closing = [line for line in lines if not line.startswith("- ")]
