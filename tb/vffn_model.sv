@@ -11,15 +11,19 @@ package vffn_model;
 
   // CONFIGURATION
 
+  // A token keeps the fields that it was started with, but row_cap acts on the block from its beat on
+  // and changes only when requests are raised, never a result.
   typedef struct packed {
     logic [30:0] threshold;
     logic [4:0]  gate_shift;
     logic [4:0]  up_shift;
     logic [4:0]  hid_shift;
     logic [6:0]  groups;
+    logic        row_cap;       // at most two row requests outstanding
   } config_t;
 
-  localparam logic [63:0] CONFIG_FIELDS = 64'h7F1F_1F1F_7FFF_FFFF;
+  localparam int ROW_CAP_BIT = 37;
+  localparam logic [63:0] CONFIG_FIELDS = 64'h7F1F_1F3F_7FFF_FFFF;
 
   function automatic config_t reset_config();
     config_t c;
@@ -28,17 +32,19 @@ package vffn_model;
     c.up_shift = '0;
     c.hid_shift = '0;
     c.groups = 7'd31;
+    c.row_cap = 1'b0;
     return c;
   endfunction
 
   function automatic config_t make_config(int threshold, int gate_shift, int up_shift, int hid_shift,
-                                          int groups);
+                                          int groups, bit row_cap = 0);
     config_t c;
     c.threshold = threshold[30:0];
     c.gate_shift = gate_shift[4:0];
     c.up_shift = up_shift[4:0];
     c.hid_shift = hid_shift[4:0];
     c.groups = groups[6:0];
+    c.row_cap = row_cap;
     return c;
   endfunction
 
@@ -49,10 +55,12 @@ package vffn_model;
     c.up_shift = beat[44:40];
     c.hid_shift = beat[52:48];
     c.groups = beat[62:56];
+    c.row_cap = beat[ROW_CAP_BIT];
     return c;
   endfunction
 
-  // Reserved bits are taken from filler, so a beat can carry junk where the block must ignore it.
+  // Reserved bits are taken from filler, so a beat can carry junk where the block must ignore it. Bit 37
+  // is a field and never junk, because a stray cap would slow every later request.
   function automatic logic [63:0] encode_config(config_t c, logic [63:0] filler = '0);
     logic [63:0] beat;
     beat = filler & ~CONFIG_FIELDS;
@@ -61,6 +69,7 @@ package vffn_model;
     beat[44:40] = c.up_shift;
     beat[52:48] = c.hid_shift;
     beat[62:56] = c.groups;
+    beat[ROW_CAP_BIT] = c.row_cap;
     return beat;
   endfunction
 
@@ -317,6 +326,10 @@ package vffn_model;
     bit user;
     bit last;
     int source;                 // token_data index, -1 for a configuration beat
+    int peak;                   // outstanding requests that those raised under this beat must reach
+    int wait_outstanding;       // offered once the last beat's peak is reached and this many are outstanding
+    bit after_requests;         // offered once every request of the tokens before it is taken
+    int wait_requests;          // that count of requests, from compute()
   } act_beat_t;
 
   typedef struct {
@@ -376,6 +389,9 @@ package vffn_model;
     int stall_beat = 0;         // result beat of that token at which the stall starts
     int stall_cycles = 0;
     bit test_mode = 0;          // the epoch runs with the reset synchronizer bypassed
+    int reset_peak = 0;         // peak of the requests raised before the first configuration beat
+    int token_latency[int];     // fixed fabric latency for the rows of a token
+    int spacing_tokens[$];      // tokens whose request spacing under the row cap is reported
 
     packet_t weights[$];
     packet_t rows[$];
@@ -394,28 +410,40 @@ package vffn_model;
       return designs.size() - 1;
     endfunction
 
-    function void add_config(config_t c, logic [63:0] filler = '0);
+    function void add_config(config_t c, logic [63:0] filler = '0, int peak = 0, int wait_outstanding = 0);
       act_beat_t b;
       b.data = encode_config(c, filler);
       b.user = 1;
       b.last = filler[0];
       b.source = -1;
+      b.peak = peak;
+      b.wait_outstanding = wait_outstanding;
+      b.after_requests = 0;
+      b.wait_requests = 0;
       act.push_back(b);
+    endfunction
+
+    function void hold_last_beat();
+      act[act.size() - 1].after_requests = 1;
     endfunction
 
     // An activation packet of a design. A config beat can be put before beat config_at.
     function void add_packet(int source, int beats = ACT_BEATS, bit last = 1, int config_at = -1,
-                             config_t c = reset_config());
+                             config_t c = reset_config(), int peak = 0, int wait_outstanding = 0);
       act_beat_t b;
       logic [255:0] junk;
       for (int i = 0; i < beats; i++) begin
         if (i == config_at)
-          add_config(c);
+          add_config(c, '0, peak, wait_outstanding);
         junk = junk256(designs[source].uid, i);
         b.data = i < ACT_BEATS ? designs[source].act_beat(i) : junk[63:0];
         b.user = 0;
         b.last = last && i == beats - 1;
         b.source = source;
+        b.peak = 0;
+        b.wait_outstanding = 0;
+        b.after_requests = 0;
+        b.wait_requests = 0;
         act.push_back(b);
       end
     endfunction
@@ -456,6 +484,7 @@ package vffn_model;
       int needed;
       int sent;
       int ordinal[$];
+      int tokens_before[int];
       byte xe[WIDTH];
       int up_sum;
       byte h;
@@ -467,6 +496,8 @@ package vffn_model;
       foreach (act[i]) begin
         if (act[i].user) begin
           pending = decode_config(act[i].data);
+          if (act[i].after_requests)
+            tokens_before[i] = tokens.size() + (frame.position > 0);
           continue;
         end
         e = frame.beat(act[i].last, act[i].source);
@@ -530,6 +561,10 @@ package vffn_model;
         error = "weight packet built from two sent packets";
       if (groups.size() != needed)
         error = $sformatf("weight framing gave %0d groups for %0d", groups.size(), needed);
+      foreach (tokens_before[i])
+        foreach (requests[k])
+          if (requests[k].token < tokens_before[i])
+            act[i].wait_requests = k + 1;
 
       // rows as sent, one packet for each request, with faults
       foreach (requests[i])
