@@ -8,7 +8,10 @@ the specification, and the last column names the bench run (``+test=NAME``) or f
 that covers it. A second reading of the plan later found five more cases (R2-1 to R2-5).
 A reading of the signed-off design at RTL freeze found four more (C1 to C4), of which two
 needed RTL changes: the up engine's per-survivor flag register was removed, and the
-handshake registers of three units got a clock gate of their own.
+handshake registers of three units got a clock gate of their own. The plan of release 1.2,
+a row-request cap built as a metal-only change on the spare cells of release 1.1, was read
+against the 1.1 RTL, bench, flow and sign-off configuration, and five more cases were
+found (E-1 to E-5).
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +188,52 @@ handshake registers of three units got a clock gate of their own.
      - None in the design. Further seeded draws run on the release layout, and the windows
        that they checked are counted.
      - ``make drc-draws`` (the count is in the release run record)
+   * - E-1
+     - The model takes the reserved bits of a configuration beat from filler, and
+       ``arith`` sends an all-ones beat, so under 1.2 about half the configuration beats
+       of ``workload``, ``density10`` and ``random`` would set ``row_cap``. A capped
+       token at 8 survivors a group takes 1,120 to 1,640 cycles a group, over the limit
+       of 1,040.
+     - serious
+     - ``row_cap`` is a field of the model, held at 0 in all existing traffic and in the
+       reset junk. The interface and integration notes say that a sender which wrote junk
+       into bit 37 under 1.1 now caps itself.
+     - every run: the phases that 1.1 had give the same cycles on the 1.2 RTL as on the
+       1.1 RTL,
+       ``bench_cycles_per_group`` stays at 1,036.3
+   * - E-2
+     - The bench already has twelve runs, the most that sign-off's bench check accepts,
+       so the cap cases cannot be runs of their own.
+     - serious
+     - The cap cases are phases of existing runs, and the capped spacing prints under
+       figure names of its own beside the derived figure.
+     - ``all_survive`` (cap at latencies 0, 100, 200), ``config_change`` (set and
+       cleared with four outstanding), ``reset`` (reset with the cap set), on the RTL and
+       in sign-off's gate simulation; ``make cap-mutants``
+   * - E-3
+     - With the 1.2 RTL in rtl/, ``make release`` would lay out the new RTL from
+       scratch, sign-off would judge that layout rather than the metal change, and the
+       1.1 base could come only from history. No hash of the 1.1 layout was kept.
+     - serious
+     - The base is rebuilt by the unchanged flow from the 1.1 RTL, which is rtl/ with
+       eco/row_cap.patch taken back. The hashes of its RTL, final DEF and GDS, taken once
+       from the release build of ef1d802, are committed and compared with every build.
+       Sign-off's files name the output of the metal-only change.
+     - ``make check-base-rtl`` (CI), sign-off ``rebuilt``, run R10
+   * - E-4
+     - The grid uses M1 and M2 rails and V1 to V8 stacks, so a frozen list of every layer
+       that the change should leave alone cannot be named in advance, and the router
+       moves neighbouring wires and clock trunks.
+     - serious
+     - The changed nets are routed in a session of their own with every other net held
+       as special wiring, on M2 to M5 only, and spliced in. ``[frozen]`` names M6 to M9
+       and V5 to V8, which the change cannot reach, and the changed masks come from a DEF
+       diff.
+     - sign-off ``frozen`` in run R10, ``scripts/def_layer_diff.py``
+   * - E-5
+     - Sign-off's drc check draws 40 of the 198 windows, so the new metal may go
+       unchecked.
+     - serious
+     - The windows that the changed nets and the spares in use touch are listed, and
+       draws are added until each is checked.
+     - ``make drc-draws``, run R10

@@ -5,8 +5,8 @@ Integration notes
 each FFN slice of the compute cluster. It runs on one clock at 1.0 GHz, takes its supplies
 on M9 straps and has its signal pins on the north, east and south edges. These notes give
 what the cluster needs to place, time, power and test it. What is seen at the ports is in
-the interface note. The figures here are those of release 1.1, commit ef1d802, as
-built and signed off in run R09.
+the interface note. The figures here are those of release 1.2, a metal-only change of
+release 1.1 (commit ef1d802, run R09), as built and signed off in run R10.
 
 Hand-off views
 --------------
@@ -191,10 +191,10 @@ Pins
 Pins sit on the die edge, at y = 109.08 um on the north edge, x = 174.58 um on the east
 edge and y = 0 on the south edge. The table gives the span of each group along its edge.
 Buses alternate between their two layers bit by bit. The outline, the signal pins and
-their order along each edge are those of release 1.0, and sign-off's frozen check holds
-every later layout to them. Its start, ``signoff/start_release_1_0.def``, holds the
-outline, rows, pins and memories of the release's final DEF. The check does not cover
-the supply straps.
+their order along each edge are those of release 1.0. Release 1.1 kept them, and
+sign-off's frozen check holds release 1.2 to the layout of release 1.1, so they are
+unchanged. The abstract of release 1.2, supply straps included, equals that of release
+1.1 byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -501,3 +501,36 @@ uses them as follows:
    where the fix needs it.
 3. Only the changed nets are rerouted on the final database, and the change is signed off
    with a ``[frozen]`` table that keeps the base layers.
+
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 builds ``row_cap`` from spare cells of release 1.1 and changes only wires and
+vias. Every cell of release 1.1 stays where it was, with its size, and no filler, tap or
+supply shape moved. A chip that has built release 1.1 can respin the masks below and keep
+the rest.
+
+- Base: the routed layout of release 1.1. ``make`` rebuilds it from the 1.1 RTL, which is
+  rtl/ with ``eco/row_cap.patch`` taken back, and checks the hashes of its RTL, final DEF
+  and GDS against those of the release build (``eco/base_release_1_1.sha256``).
+- Change list: ``eco/changes.csv`` gives each moved pin with its old and new net and the
+  function it serves. All eight spares come from one cluster, ``spare_23``, which sits
+  between the activation input register and the request gate, within 10 um of both.
+  ``scripts/eco_plan.py`` tries every cluster for the register and for the gate, and this
+  one gives the least wire (126 um of half-perimeter over the 17 nets that the change
+  touches, each of them routed again in full).
+- Cells: the cap register is the cluster's scan flop, still on the root clock and in its
+  scan chain. Its load and clear are a NOR2 (configuration beat in the input register),
+  an inverter, an AO22 (hold mux, inverted) and a NOR2 with the internal reset. The
+  request gate is an OA21 (fewer than three free slots) and an AO21 into the existing
+  request-gate term, with an inverter for the cap.
+- Routing: the 17 changed nets were routed on M2 to M5 in a session of their own, with
+  every other net held as special wiring, and spliced into the base. So M6 to M9 and the
+  vias V5 to V8 cannot change, and sign-off's frozen check holds them and the base layers
+  to release 1.1.
+- Masks that change, from a DEF diff of base and change: M1, V1, M2, V2, M3, V3, M4, V4 and
+  M5. M1 changes only by the landing pads of new V1 vias on the spare pins.
+
+``vffn_spares.csv`` marks the eight spares in use with their function. A later change
+takes its spares from the other 46 clusters, or from the five cells of ``spare_23`` left
+free (two NAND2, the buffer, the XOR2 and the full adder).

@@ -408,8 +408,11 @@ Verification
 The reference model (``vffn_model_pkg``) is written from the interface note and this
 specification, and the self-checking testbench (``vffn_tb``) from the same documents,
 independently of the RTL. The bench compares every result beat and flag with the model,
-checks request order, the limit of four outstanding requests, the AXI stability rules on
-the block's outputs and the request-latency rule, and ends with ``BENCH PASS``.
+checks request order, the limit of four outstanding requests (two under ``row_cap``),
+the AXI stability rules on the block's outputs and the request-latency rule, and ends with
+``BENCH PASS``. The model holds ``row_cap`` at 0 in every run but the cap phases below,
+also when it fills reserved bits with junk, so the other runs behave exactly as on the
+release 1.1 RTL.
 
 ================= ==========================================================================
 run               contents
@@ -421,17 +424,38 @@ run               contents
 ``random``        random valid and ready on every port, random configurations, latency up
                   to 300 cycles (seeds 1 and 2)
 ``config_change`` every configuration field changes between back-to-back tokens, one
-                  configuration beat inside an activation packet
+                  configuration beat inside an activation packet; then ``row_cap`` set
+                  inside a packet and between tokens while four requests are
+                  outstanding, and cleared inside a packet and between tokens, at a
+                  fabric latency of 300 cycles
 ``short_tokens``  back-to-back tokens of 32 and 64 neurons, a long result stall
-``all_survive``   groups in which every neuron survives
+``all_survive``   groups in which every neuron survives; then three capped tokens at
+                  fabric latencies of 0, 100 and 200 cycles, each printing
+                  ``FIGURE capped_cycles_per_group_lN`` beside the derived
+                  ``capped_derived_cycles_per_group_lN``
 ``malformed``     short, long and unterminated packets on all three input streams, stray
                   row beats, short rows of two lengths, each followed by a clean token
 ``arith``         rounding ties, saturation, shifts of 0, 16 to 31, threshold equal to the
                   gate sum, negative sums, weight -128
 ``reset``         resets of exactly 16 cycles in mid-traffic with every valid high, first
-                  access after each reset, first tokens after reset, a test-mode epoch
+                  access after each reset, first tokens after reset, a test-mode epoch;
+                  a reset with ``row_cap`` set, after which four requests are outstanding
+                  again
 ``long_token``    one token of 4,096 neurons
 ================= ==========================================================================
+
+In the cap phases the bench's fabric counts a request as outstanding from its handshake
+to the last beat of its row, and fails the run when a request taken under the cap finds
+more than one other outstanding, or when the peak under a configuration beat is not the
+one that its cap allows (two or four). A beat taken at edge H caps the requests that rise
+from edge H+2, and the bench holds it to those that rise from H+3, so a cap that takes
+effect late fails the run, and one that takes effect a cycle early does not. The capped
+spacing is 1,117.5, 1,503.4 and 1,893.1 cycles a group at latencies of 0, 100 and 200,
+4 to 7% above the derived 1,040, 1,440 and 1,840, because a slot lives about 275 to 280
+cycles beyond the fetch latency in these runs. ``make cap-mutants`` runs 40 mutants of the
+release 1.2 lines (each operator, condition and constant of the request gate, the cap
+register's reset, enable and data, and the cap input stuck) through the three runs that
+carry the cap phases, and all 40 are caught.
 
 The project's own checks cover what sign-off does not: a scan shift through all 16
 chains of the routed netlist in shift mode, a four-state reset run of the RTL and of the
