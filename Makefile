@@ -68,7 +68,7 @@ FLOW_NETLIST = $(BASE_NETLIST)
 PLACE_NETLIST ?= build/place/vffn.v
 PLACE_DEF ?= build/place/vffn.def
 
-all: handoff check-views picture equiv-synth equiv-place base-hashes eco-plan early
+all: synth handoff check-views picture equiv-synth equiv-place base-hashes eco-plan early
 
 ci: bench place equiv-place early check-floorplan
 
@@ -170,14 +170,14 @@ build/signoff/bench.pass: build/signoff/bench.sha
 # then the sign-off command. Only SIGNOFF PASS with every own check passing is signed off.
 OWN_CHECKS = clock-report metrics ir-estimate spare-map check-pin-access scan-sim xprop-sim xprop-gates engine-checks power
 
-signoff: gds handoff check-views base-hashes eco-plan
+signoff: synth gds handoff check-views base-hashes eco-plan
 	$(MAKE) $(OWN_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/vffn
 
 # RELEASE
 # The same build and checks with the views checked, then the sign-off command's release
 # bars, under which nothing may stay open.
-release: gds handoff check-views base-hashes eco-plan
+release: synth gds handoff check-views base-hashes eco-plan
 	$(MAKE) $(OWN_CHECKS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out build/signoff/release
 
