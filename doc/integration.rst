@@ -347,7 +347,7 @@ carries ten. Three points need care:
   cut-out reaches the die edge. The check does not try this.
 
 At full load the block draws 79.7 mW at TT and 0.7 V by sign-off's power check in the
-release run (R09), which
+release run (R10), which
 adds 3 mW for each 256x64 memory and 2 mW for each 128x64 memory to their Liberty power.
 That is 114 mA on each rail, into ``VDD`` and out of ``VSS``.
 
@@ -371,7 +371,7 @@ supply, and the chip grid must therefore join all 32 straps of each rail.
 We allot the block 0.7% per rail, above both figures. The chip's grid must hold its own
 drop from the bumps to the block's straps within the remaining 2.3% (16 mV at 0.7 V).
 
-The power figures come from ``make power`` in the release run (R09 in runs/), on the
+The power figures come from ``make power`` in the release run (R10 in runs/), on the
 routed netlist with its extracted parasitics, at TT (0.7 V, 25 C) and 1.0 GHz. Activity comes from the testbench runs named
 below, in the window that each run marks, without glitches.
 

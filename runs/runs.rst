@@ -109,3 +109,14 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 6,096.3
      - r09_release_1_1.rst
+   * - R10
+     - release 1.1 base, 8 spares in use
+     - ``make release`` from a fresh clone of 676a6af: metal-only change on the rebuilt
+       1.1 base, SIGNOFF PASS at the release bars
+     - +51.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 6,096.3
+     - r10_release_1_2.rst
