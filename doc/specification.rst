@@ -12,8 +12,9 @@ is in the interface note, which this document does not repeat.
 The block is implemented flat as one level, ``vffn``, with ten SRAM macros. It is planned
 at about 33,000 cells, because the first synthesis corrected the statement of work's
 estimate of 50,000. Release 1.1 synthesized to 32,713 cells, and its final layout holds
-39,790, of which 658 are spare and tie cells. Release 1.2 is built from those spares and
-adds no cell.
+39,790, of which 658 are spare and tie cells. Release 1.2 is built from eight of those
+spares and adds no cell, so its layout holds the same 39,790. Its RTL, synthesized on its
+own for the equivalence checks, gives 32,923 cells.
 
 Units and data flow
 -------------------
