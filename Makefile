@@ -132,13 +132,17 @@ build/equiv/final/pass: build/equiv/final/inputs.sha
 
 base-hashes: $(BASE_DIR)/release_1_1.sha256
 
-$(BASE_DIR)/release_1_1.sha256: $(BASE_RTL) $(BASE_DEF) $(BASE_GDS) scripts/base_hashes.sh
+$(eval $(call content_stamp,$(BASE_DIR)/hashes.sha,$(BASE_RTL) $(BASE_DEF) $(BASE_GDS) scripts/base_hashes.sh))
+
+$(BASE_DIR)/release_1_1.sha256: $(BASE_DIR)/hashes.sha
 	scripts/base_hashes.sh $(BASE_DIR)/rtl $(BASE_DEF) $(BASE_GDS) > $@
 	@cmp -s $@ $(BASE_HASHES) && echo "BASE equals release 1.1" || echo "BASE differs from release 1.1, see $@"
 
 eco-plan: $(ECO_DIR)/plan/changes.csv
 
-$(ECO_DIR)/plan/changes.csv: $(BASE_DEF) scripts/eco_plan.py
+$(eval $(call content_stamp,$(ECO_DIR)/plan/inputs.sha,$(BASE_DEF) scripts/eco_plan.py))
+
+$(ECO_DIR)/plan/changes.csv: $(ECO_DIR)/plan/inputs.sha
 	@mkdir -p $(dir $@)
 	python3 scripts/eco_plan.py --def $(BASE_DEF) --output $@
 
