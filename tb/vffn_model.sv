@@ -330,6 +330,12 @@ package vffn_model;
     int wait_outstanding;       // offered once the last beat's peak is reached and this many are outstanding
     bit after_requests;         // offered once every request of the tokens before it is taken
     int wait_requests;          // that count of requests, from compute()
+    int hold_at;                // request of the token before at which req_ready is held low, from 1
+    int hold_requests;          // requests taken before that hold, from compute()
+    int take_edge;              // edge of the held request's handshake, from the next beat's handshake
+    int rise_edge;              // edge on which the request after it must rise, 0 for any
+    int held_outstanding;       // outstanding requests that the case needs once the held one is taken
+    bit paced;                  // taken exactly two edges after the beat before it
   } act_beat_t;
 
   typedef struct {
@@ -420,11 +426,32 @@ package vffn_model;
       b.wait_outstanding = wait_outstanding;
       b.after_requests = 0;
       b.wait_requests = 0;
+      b.hold_at = 0;
+      b.hold_requests = 0;
+      b.take_edge = 0;
+      b.rise_edge = 0;
+      b.held_outstanding = 0;
+      b.paced = 0;
       act.push_back(b);
     endfunction
 
     function void hold_last_beat();
       act[act.size() - 1].after_requests = 1;
+    endfunction
+
+    // Two configuration beats around a request held at the port. The first keeps the row cap and
+    // goes once the held request is raised, and the second changes the cap two edges later.
+    function void add_cap_change(config_t c, int peak, int lead_peak, int hold_at, int take_edge, int rise_edge,
+                                 int held_outstanding);
+      config_t lead = c;
+      lead.row_cap = !c.row_cap;
+      add_config(lead, '0, lead_peak);
+      act[act.size() - 1].hold_at = hold_at;
+      act[act.size() - 1].take_edge = take_edge;
+      act[act.size() - 1].rise_edge = rise_edge;
+      act[act.size() - 1].held_outstanding = held_outstanding;
+      add_config(c, '0, peak);
+      act[act.size() - 1].paced = 1;
     endfunction
 
     // An activation packet of a design. A config beat can be put before beat config_at.
@@ -444,6 +471,12 @@ package vffn_model;
         b.wait_outstanding = 0;
         b.after_requests = 0;
         b.wait_requests = 0;
+        b.hold_at = 0;
+        b.hold_requests = 0;
+        b.take_edge = 0;
+        b.rise_edge = 0;
+        b.held_outstanding = 0;
+        b.paced = 0;
         act.push_back(b);
       end
     endfunction
@@ -485,6 +518,7 @@ package vffn_model;
       int sent;
       int ordinal[$];
       int tokens_before[int];
+      int held_token[int];
       byte xe[WIDTH];
       int up_sum;
       byte h;
@@ -498,6 +532,8 @@ package vffn_model;
           pending = decode_config(act[i].data);
           if (act[i].after_requests)
             tokens_before[i] = tokens.size() + (frame.position > 0);
+          if (act[i].hold_at > 0)
+            held_token[i] = tokens.size() - 1;
           continue;
         end
         e = frame.beat(act[i].last, act[i].source);
@@ -565,6 +601,15 @@ package vffn_model;
         foreach (requests[k])
           if (requests[k].token < tokens_before[i])
             act[i].wait_requests = k + 1;
+      foreach (held_token[i]) begin
+        act[i].hold_requests = -1;
+        foreach (requests[k])
+          if (requests[k].token == held_token[i] && act[i].hold_requests < 0)
+            act[i].hold_requests = k + act[i].hold_at;
+        if (act[i].hold_requests < 0 || act[i].hold_requests >= requests.size())
+          error = $sformatf("token %0d has no request %0d to hold for a row cap change", held_token[i],
+                            act[i].hold_at);
+      end
 
       // rows as sent, one packet for each request, with faults
       foreach (requests[i])

@@ -16,6 +16,7 @@ package vffn_scenarios;
   // Fabric latencies of the tokens that measure request spacing under the row cap
   localparam int CAP_LATENCIES[3] = '{0, 100, 200};
   localparam int CAP_CHANGE_LATENCY = 300;
+  localparam int CAP_HELD_EDGES = 16;    // edges a raised request is held past a cap change
 
   // SURVIVOR PATTERNS
 
@@ -303,8 +304,37 @@ package vffn_scenarios;
     b.p.add_packet(index, ACT_BEATS, 1, 8, open, 4, 2);
     b.pending = open;
     void'(b.token(from_counts(b.r, 64, '{8, 8})));
+
+    held_request_changes(b);
     for (int t = first; t < b.p.designs.size(); t++)
       b.p.token_latency[t] = CAP_CHANGE_LATENCY;
+  endfunction
+
+  // Each case holds req_ready low once some requests of a token are taken, so that the next is raised
+  // and waits, and changes the cap around it. The token's first group has no survivor, which gives the
+  // requests before it time to finish. In the first three cases the held request is taken one edge
+  // before the cap beat or on its edge, so that the request after it could rise on edge 1 or 2 after
+  // the beat. Set, it must rise on edge 1 under the old value. Cleared, it must rise on edge 2 and not
+  // before. Set with the held request taken on the beat's edge, it must wait. In the last two cases
+  // the request stays raised for CAP_HELD_EDGES past the change.
+  function automatic void held_request_changes(builder b);
+    config_t open = make_config(20000, 12, 12, 6, 1);
+    config_t capped = make_config(20000, 12, 12, 6, 1, 1);
+
+    // edges 1 and 2
+    void'(b.token(from_counts(b.r, 64, '{0, 6})));
+    b.p.add_cap_change(capped, 2, 3, 1, -1, 1, 2);
+    void'(b.token(from_counts(b.r, 64, '{0, 6})));
+    b.p.add_cap_change(open, 4, 0, 1, -1, 2, 2);
+    void'(b.token(from_counts(b.r, 64, '{0, 6})));
+    b.p.add_cap_change(capped, 2, 0, 1, 0, 0, 2);
+
+    // held across the change
+    void'(b.token(from_counts(b.r, 64, '{0, 6})));
+    b.p.add_cap_change(open, 4, 0, 1, CAP_HELD_EDGES, 0, 2);
+    void'(b.token(from_counts(b.r, 64, '{0, 6})));
+    b.p.add_cap_change(capped, 2, 0, 3, CAP_HELD_EDGES, 0, 4);
+    b.pending = capped;
   endfunction
 
   function automatic plan short_tokens(rng r);

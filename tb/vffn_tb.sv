@@ -11,7 +11,7 @@ module vffn_tb;
   localparam int ERROR_LIMIT = 5;
   localparam int STRAY = -2;                // row_request while stray row beats are sent
   localparam int WEIGHT_HOLD_FROM = 1000;   // first beat of a group at which wgt_tready may drop
-  localparam int CAP_DELAY = 3;             // edges from a configuration beat to the first request it caps
+  localparam int CAP_FROM = 2;              // edge after a beat's handshake from which its cap rules a rise
   localparam int SLOT_LIFE = 260;           // cycles a slot stays taken past the fetch latency
   localparam int OFFER_LIMIT = 20000;       // cycles a configuration beat may be held back for its case
 
@@ -120,6 +120,11 @@ module vffn_tb;
   int          outstanding_then[2]; // outstanding requests one and two edges ago
   bit          req_valid_seen;
   int          offer_wait;
+  bit          ready_held;        // req_ready low for a cap change around a raised request
+  act_beat_t   held_case;         // configuration beat that holds it
+  longint      lead_edge;         // edge at which that beat was taken
+  longint      release_at;        // edge at which the held request is to be taken
+  longint      rise_at;           // edge on which the next request must rise, -1 for any
 
   // REPORTING
 
@@ -189,6 +194,10 @@ module vffn_tb;
     outstanding_then = '{0, 0};
     req_valid_seen = 0;
     offer_wait = 0;
+    ready_held = 0;
+    lead_edge = -10;
+    release_at = -1;
+    rise_at = -1;
   endfunction
 
   // Slots that may still be taken: rows not yet sent in full, and rows sent less than SLOT_HOLD
@@ -209,11 +218,11 @@ module vffn_tb;
     return cap_steps.size() > 0 && cap_steps[$].cap;
   endfunction
 
-  // A beat taken at edge H sets the register at H+1, which decides the raise at H+2, and the bench
-  // sees req_valid high at H+3.
-  function automatic int step_at(longint edge_seen);
+  // Step under which a request rose. The bench samples before each edge, so it sees req_valid high one
+  // edge after the edge on which it rose.
+  function automatic int step_at(longint rise);
     for (int i = cap_steps.size() - 1; i > 0; i--)
-      if (cap_steps[i].cycle <= edge_seen - CAP_DELAY)
+      if (cap_steps[i].cycle + CAP_FROM <= rise)
         return i;
     return 0;
   endfunction
@@ -229,6 +238,16 @@ module vffn_tb;
     if (c.row_cap)
       latency_wait = 0;
     cap_steps.push_back('{cycle: cycle, cap: c.row_cap, peak: a.peak, reached: 0});
+
+    // cap change around a held request
+    if (a.hold_at > 0) begin
+      held_case = a;
+      lead_edge = cycle;
+      release_at = cycle + 2 + a.take_edge;
+    end
+    if (a.paced && cycle != lead_edge + 2)
+      fail($sformatf("row cap %0d taken %0d edges after the beat before it, the case needs 2", c.row_cap,
+                     cycle - lead_edge));
   endfunction
 
   // Outstanding counts as the fabric sees it, from the request handshake to the last beat of the row.
@@ -236,15 +255,41 @@ module vffn_tb;
   // the bench sees rise was decided two edges earlier, when under the cap at most one other may have
   // been outstanding.
   function automatic void raise_request();
-    raise_step = step_at(cycle);
+    raise_step = step_at(cycle - 1);
     if (cap_steps[raise_step].cap && outstanding_then[1] > 1)
       fail($sformatf("request raised under the row cap with %0d outstanding", outstanding_then[1]));
+    if (rise_at >= 0) begin
+      $display("request rose on edge %0d after the row cap beat at cycle %0d", cycle - 1 - lead_edge - 2,
+               lead_edge + 2);
+      if (cycle - 1 != rise_at)
+        fail($sformatf("request rose on edge %0d after the row cap beat, the case needs edge %0d",
+                       cycle - 1 - lead_edge - 2, rise_at - lead_edge - 2));
+      rise_at = -1;
+    end
+  endfunction
+
+  // req_ready is high only on the edge before release_at, so the held request is taken on that edge.
+  function automatic void release_request(int outstanding);
+    $display("held request taken on edge %0d after the row cap beat at cycle %0d, %0d outstanding",
+             cycle - lead_edge - 2, lead_edge + 2, outstanding);
+    if (outstanding < held_case.held_outstanding)
+      fail($sformatf("held request taken with %0d outstanding, the case needs %0d", outstanding,
+                     held_case.held_outstanding));
+    ready_held = 0;
+    if (held_case.rise_edge != 0)
+      rise_at = lead_edge + 2 + held_case.rise_edge;
   endfunction
 
   function automatic bit may_offer(act_beat_t a);
-    if (req_count >= a.wait_requests &&
-        (a.wait_outstanding == 0 ||
-         (cap_steps[$].reached >= cap_steps[$].peak && req_count - rows_done >= a.wait_outstanding))) begin
+    bit ready = req_count >= a.wait_requests &&
+                (a.wait_outstanding == 0 ||
+                 (cap_steps[$].reached >= cap_steps[$].peak && req_count - rows_done >= a.wait_outstanding));
+    if (ready && a.hold_at > 0) begin
+      if (req_count >= a.hold_requests)
+        ready_held = 1;
+      ready = ready_held && req_pending;
+    end
+    if (ready) begin
       offer_wait = 0;
       return 1;
     end
@@ -365,8 +410,12 @@ module vffn_tb;
       take_config(current.act[act_index]);
 
     // requests
-    if (req_valid === 1'b1 && !req_valid_seen)
+    if (req_valid === 1'b1 && !req_valid_seen) begin
       raise_request();
+    end else if (rise_at >= 0 && cycle > rise_at) begin
+      fail($sformatf("no request rose on edge %0d after the row cap beat", rise_at - lead_edge - 2));
+      rise_at = -1;
+    end
     req_valid_seen = req_valid === 1'b1;
     if (req_pending && (req_valid !== 1'b1 || req_index !== req_held))
       fail("request changed or withdrawn before req_ready");
@@ -431,6 +480,8 @@ module vffn_tb;
       fail($sformatf("%0d requests outstanding", outstanding));
     if (req_hs && cap_steps[request_step[req_count - 1]].reached < outstanding)
       cap_steps[request_step[req_count - 1]].reached = outstanding;
+    if (req_hs && ready_held)
+      release_request(outstanding);
 
     // Requests raised before the cap stay outstanding, so the limit of two holds once the newest
     // request went under the cap.
@@ -457,6 +508,7 @@ module vffn_tb;
     act_beat_t a;
     packet_t p;
     logic [255:0] junk;
+    bit ready;
 
     if (rst_n !== 1'b1 || hold) begin
       junk = junk256(traffic.next(), 1);
@@ -549,7 +601,10 @@ module vffn_tb;
     end
     row_tvalid <= row_on;
 
-    req_ready <= traffic.percent(current.ready_percent);
+    ready = traffic.percent(current.ready_percent);
+    if (ready_held)
+      ready = cycle == release_at - 1;
+    req_ready <= ready;
     if (!stall_done && res_token == current.stall_token && res_beat >= current.stall_beat) begin
       stall_left = current.stall_cycles;
       stall_done = 1;
