@@ -428,7 +428,9 @@ run               contents
                   configuration beat inside an activation packet; then ``row_cap`` set
                   inside a packet and between tokens while four requests are
                   outstanding, and cleared inside a packet and between tokens, at a
-                  fabric latency of 300 cycles
+                  fabric latency of 300 cycles; then five cases with a request held
+                  at the port by ``req_ready`` while the cap is set or cleared, with
+                  requests placed on the first and second edges after the beat
 ``short_tokens``  back-to-back tokens of 32 and 64 neurons, a long result stall
 ``all_survive``   groups in which every neuron survives; then three capped tokens at
                   fabric latencies of 0, 100 and 200 cycles, each printing
@@ -449,14 +451,19 @@ In the cap phases the bench's fabric counts a request as outstanding from its ha
 to the last beat of its row, and fails the run when a request taken under the cap finds
 more than one other outstanding, or when the peak under a configuration beat is not the
 one that its cap allows (two or four). A beat taken at edge H caps the requests that rise
-from edge H+2, and the bench holds it to those that rise from H+3, so a cap that takes
-effect late fails the run, and one that takes effect a cycle early does not. The capped
+from edge H+2, and the bench holds requests rising on H+1 or earlier to the old value and
+those rising from H+2 to the new one. Directed cases place a request on H+1 and on H+2, so
+a cap that acts a cycle early or late fails the run, and a request held at the port while
+the cap changes must stay valid, with its index, until it is taken. The cases rest on the
+RTL raising the next request two edges after a handshake, which the interface does not
+state; a change of that spacing fails them rather than passing them. The capped
 spacing is 1,117.5, 1,503.4 and 1,893.1 cycles a group at latencies of 0, 100 and 200,
 4 to 7% above the derived 1,040, 1,440 and 1,840, because a slot lives about 275 to 280
-cycles beyond the fetch latency in these runs. ``make cap-mutants`` runs 40 mutants of the
+cycles beyond the fetch latency in these runs. ``make cap-mutants`` runs 43 mutants of the
 release 1.2 lines (each operator, condition and constant of the request gate, the cap
-register's reset, enable and data, and the cap input stuck) through the three runs that
-carry the cap phases, and all 40 are caught.
+register's reset, enable and data, the cap input stuck, the cap acting an edge early or
+late, and a request withdrawn under the cap) through the three runs that carry the cap
+phases, and all 43 are caught.
 
 The project's own checks cover what sign-off does not: a scan shift through all 16
 chains of the routed netlist in shift mode, a four-state reset run of the RTL and of the
