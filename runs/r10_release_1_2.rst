@@ -203,23 +203,30 @@ DRC windows
 The changed nets cross three of the drc check's 198 windows, which also hold the eight
 spares: column 6 line 3, column 7 line 3 and column 7 line 4, each about 9.7 x 9.9 um
 (x from 58 to 78 um, y from 30 to 50 um). The release run's own draw did not reach them.
-``make drc-draws`` with seeds 2 to 4 on the same GDS::
+``make drc-draws`` with seeds 2 to 4 on the same GDS, then with seeds 5 to 10, and the
+count over all ten draws::
 
   build/signoff/release/drc: 40 windows, 40 new, 40 of 198 so far
   build/signoff/drc_seed2/drc: 40 windows, 29 new, 69 of 198 so far
   build/signoff/drc_seed3/drc: 40 windows, 19 new, 88 of 198 so far
   build/signoff/drc_seed4/drc: 40 windows, 13 new, 101 of 198 so far
-  checked 101 of 198 windows of 9.70 x 9.92 um
-  unchecked windows hold 22.7% of 698043 signal route points
+  build/signoff/drc_seed5/drc: 40 windows, 6 new, 107 of 198 so far
+  build/signoff/drc_seed6/drc: 40 windows, 8 new, 115 of 198 so far
+  build/signoff/drc_seed7/drc: 40 windows, 5 new, 120 of 198 so far
+  build/signoff/drc_seed8/drc: 40 windows, 7 new, 127 of 198 so far
+  build/signoff/drc_seed9/drc: 40 windows, 3 new, 130 of 198 so far
+  build/signoff/drc_seed10/drc: 40 windows, 1 new, 131 of 198 so far
+  checked 131 of 198 windows of 9.70 x 9.92 um
+  unchecked windows hold 7.8% of 698043 signal route points
   change windows: 3, checked 3, not checked 0
   change window column 6, line 3: checked, 1 nets and spares
   change window column 7, line 3: checked, 25 nets and spares
   change window column 7, line 4: checked, 6 nets and spares
 
-Seed 4 drew all three, and every draw was clean. The 97 windows that these four draws
-did not reach hold 22.7% of the signal route points. On the 1.1 layout, seeds 2 to 10
-covered 131 windows (R09). Seeds 5 to 10 were not run on the 1.2 layout, so it has 101
-windows checked.
+Seed 4 drew all three windows of the change, and every draw was clean. The ten draws
+reached the same 131 windows as on the 1.1 layout (R09). The 67 others hold 7.8% of the
+signal route points, and spare clusters 31, 33, 34, 36, 45 and 46, all free, have cells
+in them.
 
 Not judged here: the memories have typical-only timing and power views, so figures that
 include them are estimates, and power is taken without glitches.
