@@ -5,8 +5,9 @@ Integration notes
 each FFN slice of the compute cluster. It runs on one clock at 1.0 GHz, takes its supplies
 on M9 straps and has its signal pins on the north, east and south edges. These notes give
 what the cluster needs to place, time, power and test it. What is seen at the ports is in
-the interface note. The figures here are those of release 1.2, a metal-only change of
-release 1.1 (commit ef1d802, run R09), as built and signed off in run R10.
+the interface note. The figures here are those of release 1.2 (commit 03937ca), a
+metal-only change of release 1.1 (commit ef1d802, run R09), as built and signed off in
+runs R10 and R11, which give the same layout.
 
 Hand-off views
 --------------

@@ -120,3 +120,14 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 6,096.3
      - r10_release_1_2.rst
+   * - R11
+     - as R10
+     - ``make release`` from a fresh clone of 03937ca with the held-request cases in the
+       bench: same layout as R10, SIGNOFF PASS at the release bars
+     - +51.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 6,096.3
+     - r11_release_1_2_bench.rst
