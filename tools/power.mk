@@ -43,7 +43,8 @@ $(POWER_DIR)/cells.v: $(POWER_CELL_MODELS)
 # the power-up reset, which the bench counts as errors, although every later check
 # passes.
 POWER_SIM = $(SIM) sim -nospecify -initreg 0 --top vffn_tb --threads 1 --build-threads 1
-POWER_SIM_FILES = tb/vffn_model.sv tb/vffn_scenarios.sv tb/vffn_tb.sv $(POWER_NETLIST) \
+POWER_TB ?= tb
+POWER_SIM_FILES = $(POWER_TB)/vffn_model.sv $(POWER_TB)/vffn_scenarios.sv $(POWER_TB)/vffn_tb.sv $(POWER_NETLIST) \
   $(POWER_DIR)/cells.v models/ICGx2_ASAP7_75t_L.sv $(sort $(wildcard models/fake*.sv))
 
 # Window of a run in ps, from its full log. The idle run prints its own. Otherwise

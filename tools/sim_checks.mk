@@ -92,9 +92,11 @@ xprop-gates: xprop-synth xprop-final
 # SPARSE ENGINE CHECKS
 # Every bench run, with a second top that watches the gated clocks and held operands of
 # the sparse engines. The bench alone cannot see them, since they change only power.
-ENGINE_RUNS ?= tb/runs.txt
+ENGINE_TB ?= tb
+ENGINE_RTL ?= $(sort $(wildcard rtl/*.sv))
+ENGINE_RUNS ?= $(ENGINE_TB)/runs.txt
 ENGINE_DIR = $(CHECK_DIR)/engine_checks
-ENGINE_FILES = tb/vffn_model.sv tb/vffn_scenarios.sv tb/vffn_tb.sv $(sort $(wildcard rtl/*.sv)) \
+ENGINE_FILES = $(ENGINE_TB)/vffn_model.sv $(ENGINE_TB)/vffn_scenarios.sv $(ENGINE_TB)/vffn_tb.sv $(ENGINE_RTL) \
   $(sort $(wildcard models/*.sv)) tests/engine_checks.sv
 
 engine-checks:
@@ -124,14 +126,17 @@ engine-checks:
 # carry the cap cases, and one that passes them all fails the check.
 # CAP_MUTANT_ARGS=+no_row_cap takes the cap cases out, for the check's own bad input.
 CAP_MUTANTS ?= tests/cases/row_cap_mutants.txt
+CAP_MUTANT_TB ?= tb
+CAP_MUTANT_RTL ?= rtl
 CAP_MUTANT_RUNS ?= +test=config_change +test=all_survive +test=reset
 CAP_MUTANT_ARGS ?=
 CAP_MUTANT_DIR ?= $(CHECK_DIR)/cap_mutants
 CAP_MUTANT_SIM = $(SIM) sim --top vffn_tb --seed 1 --threads 1 --build-threads 1 \
-  tb/vffn_model.sv tb/vffn_scenarios.sv tb/vffn_tb.sv {rtl} $(sort $(wildcard models/*.sv)) \
+  $(CAP_MUTANT_TB)/vffn_model.sv $(CAP_MUTANT_TB)/vffn_scenarios.sv $(CAP_MUTANT_TB)/vffn_tb.sv {rtl} \
+  $(sort $(wildcard models/*.sv)) \
   {args} $(CAP_MUTANT_ARGS) +period_ns=1
 
 cap-mutants:
 	@mkdir -p $(CAP_MUTANT_DIR)
-	@python3 tests/row_cap_mutants.py --mutants $(CAP_MUTANTS) --rtl rtl --work $(CAP_MUTANT_DIR) \
+	@python3 tests/row_cap_mutants.py --mutants $(CAP_MUTANTS) --rtl $(CAP_MUTANT_RTL) --work $(CAP_MUTANT_DIR) \
 	  --jobs $(THREADS) $(addprefix --run ,$(CAP_MUTANT_RUNS)) --command '$(CAP_MUTANT_SIM)'
