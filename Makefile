@@ -1,18 +1,53 @@
 SHELL = /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff release views-commit drc-draws synth synth-lanes4 equiv-synth equiv-place equiv-final early bench clean FORCE
-
-include tools/tools.mk
-include tools/sim_checks.mk
-include tools/power.mk
--include tools/sim.mk
+.PHONY: all ci signoff release views-commit drc-draws synth synth-lanes4 equiv-synth equiv-place early bench clean FORCE
 
 RTL = $(sort $(wildcard rtl/*.sv))
 FUNC_SDC = constraints/func.sdc
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG = signoff/vffn.toml
 SIGNOFF_INPUTS = $(SIGNOFF_CONFIG) signoff/vffn.limits.toml design.json
+
+# THE CHANGE OF ECO/
+# The frozen design (release 1.1) is built from rtl/, tb/ and the flow as they stand.
+# Release 1.2.1 is the row cap of eco/ as a metal-only change of its routed database,
+# whose RTL and bench are patched copies in build/eco. ECO=row_cap points the project's
+# own measurements and checks at the change instead of the frozen design.
+ECO ?=
+ECO_DIR = build/eco
+ECO_RTL = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
+ECO_TB = $(patsubst tb/%,$(ECO_DIR)/tb/%,$(sort $(wildcard tb/*)))
+ECO_FINAL_DIR = $(ECO_DIR)/final
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_CHANGES = eco/changes.csv
+
+ifeq ($(ECO),row_cap)
+MEASURED_DIR = $(ECO_FINAL_DIR)
+SPARE_CHANGES = --changes $(ECO_CHANGES) --base build/final/vffn.def
+CHECK_DIR = $(ECO_DIR)/checks
+SCAN_NETLIST = $(ECO_FINAL_DIR)/vffn.v
+XPROP_RTL = $(ECO_RTL)
+XPROP_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/vffn.v
+XPROP_FINAL_NETLIST = $(ECO_FINAL_DIR)/vffn.v
+ENGINE_TB = $(ECO_DIR)/tb
+ENGINE_RTL = $(ECO_RTL)
+POWER_FINAL = $(ECO_FINAL_DIR)
+POWER_DIR = $(ECO_DIR)/power
+POWER_TB = $(ECO_DIR)/tb
+PIN_ACCESS_VIEWS = $(ECO_DIR)/handoff
+else ifneq ($(ECO),)
+$(error ECO=$(ECO) names no change of eco/, only row_cap)
+endif
+
+# The row cap's mutants are lines of the change, so they run on its copies.
+CAP_MUTANT_TB = $(ECO_DIR)/tb
+CAP_MUTANT_RTL = $(ECO_DIR)/rtl
+
+include tools/tools.mk
+include tools/sim_checks.mk
+include tools/power.mk
+-include tools/sim.mk
 
 # CONTENT STAMPS
 # A stage depends on its stamp, which is rewritten only when the hash of the inputs'
@@ -29,48 +64,14 @@ SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/vffn.v
 SYNTH_INPUTS = $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 
-# BASE OF THE METAL-ONLY CHANGE
-# Release 1.2 is a metal-only change of the routed layout of release 1.1. That layout is
-# rebuilt by the unchanged flow from the RTL of release 1.1, which is rtl/ with the
-# change of eco/row_cap.patch taken back. Its hashes must equal those of the release.
-BASE_DIR = build/base
-BASE_RTL = $(patsubst rtl/%,$(BASE_DIR)/rtl/%,$(RTL))
-BASE_SYNTH_DIR = $(BASE_DIR)/synth
-BASE_NETLIST = $(BASE_SYNTH_DIR)/vffn.v
-ROW_CAP_PATCH = eco/row_cap.patch
-BASE_HASHES = eco/base_release_1_1.sha256
-
-$(eval $(call content_stamp,$(BASE_DIR)/rtl.sha,$(RTL) $(ROW_CAP_PATCH)))
-
-$(BASE_RTL) &: $(BASE_DIR)/rtl.sha
-	@rm -rf $(BASE_DIR)/rtl
-	@mkdir -p $(BASE_DIR)/rtl
-	@cp $(RTL) $(BASE_DIR)/rtl/
-	patch -R -p1 -s -d $(BASE_DIR) < $(ROW_CAP_PATCH)
-
-$(eval $(call content_stamp,$(BASE_SYNTH_DIR)/inputs.sha,\
-  $(BASE_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS)))
-
-$(BASE_NETLIST): $(BASE_SYNTH_DIR)/inputs.sha
-	$(call synthesize,$(BASE_SYNTH_DIR),,$(BASE_RTL))
-
-# The derived RTL must be that of the release, file for file.
-.PHONY: check-base-rtl
-
-check-base-rtl: $(BASE_RTL)
-	@grep '  rtl/' $(BASE_HASHES) | (cd $(BASE_DIR) && sha256sum --quiet -c -) \
-	  && echo "BASE RTL equals release 1.1" || { echo "BASE RTL differs from release 1.1"; exit 1; }
-
-# Physical stages come from the flow's own include, which names its outputs. They lay
-# out the base alone; the 1.2 RTL is never placed.
-FLOW_NETLIST = $(BASE_NETLIST)
+# Physical stages come from the flow's own include, which names its outputs.
 -include flow/flow.mk
 PLACE_NETLIST ?= build/place/vffn.v
 PLACE_DEF ?= build/place/vffn.def
 
-all: synth handoff check-views picture equiv-synth equiv-place base-hashes eco-plan early
+all: handoff check-views picture equiv-synth equiv-place early eco-all
 
-ci: bench place equiv-place early check-floorplan
+ci: bench eco-bench check-eco-patches place equiv-place early check-floorplan
 
 synth: $(SYNTH_NETLIST)
 
@@ -105,46 +106,12 @@ build/equiv/synth/pass: build/equiv/synth/inputs.sha
 equiv-place: build/equiv/place/pass
 
 $(eval $(call content_stamp,build/equiv/place/inputs.sha,\
-  $(PLACE_NETLIST) $(BASE_NETLIST) $(BASE_RTL) $(EQUIV_PLACE_JOB) tools/tools.mk scripts/drop_ports.py,\
+  $(PLACE_NETLIST) $(SYNTH_NETLIST) $(RTL) $(EQUIV_PLACE_JOB) tools/tools.mk scripts/drop_ports.py,\
   $(TOOL_VERSIONS)))
 
 build/equiv/place/pass: build/equiv/place/inputs.sha
-	$(call prove_equal,build/equiv/place/job,$(PLACE_NETLIST),$(EQUIV_PLACE_JOB),scan_out,$(BASE_RTL),$(BASE_SYNTH_DIR))
+	$(call prove_equal,build/equiv/place/job,$(PLACE_NETLIST),$(EQUIV_PLACE_JOB),scan_out)
 	@touch $@
-
-# The changed layout against the 1.2 RTL. A listed miss: the checker finds no relation
-# between the registers of the changed base and those of the 1.2 RTL within its budget,
-# so it is left out of make and of the release, and sign-off's equiv and rtl checks
-# stand for it.
-equiv-final: build/equiv/final/pass
-
-$(eval $(call content_stamp,build/equiv/final/inputs.sha,\
-  $(FINAL_DIR)/vffn.v $(SYNTH_NETLIST) $(RTL) $(EQUIV_PLACE_JOB) tools/tools.mk scripts/drop_ports.py,\
-  $(TOOL_VERSIONS)))
-
-build/equiv/final/pass: build/equiv/final/inputs.sha
-	$(call prove_equal,build/equiv/final/job,$(FINAL_DIR)/vffn.v,$(EQUIV_PLACE_JOB),scan_out,,$(BASE_SYNTH_DIR))
-	@touch $@
-
-# BASE HASHES AND CHANGE LIST
-# Both are committed in eco/ and compared by sign-off with the ones of each build.
-.PHONY: base-hashes eco-plan
-
-base-hashes: $(BASE_DIR)/release_1_1.sha256
-
-$(eval $(call content_stamp,$(BASE_DIR)/hashes.sha,$(BASE_RTL) $(BASE_DEF) $(BASE_GDS) scripts/base_hashes.sh))
-
-$(BASE_DIR)/release_1_1.sha256: $(BASE_DIR)/hashes.sha
-	scripts/base_hashes.sh $(BASE_DIR)/rtl $(BASE_DEF) $(BASE_GDS) > $@
-	@cmp -s $@ $(BASE_HASHES) && echo "BASE equals release 1.1" || echo "BASE differs from release 1.1, see $@"
-
-eco-plan: $(ECO_DIR)/plan/changes.csv
-
-$(eval $(call content_stamp,$(ECO_DIR)/plan/inputs.sha,$(BASE_DEF) scripts/eco_plan.py))
-
-$(ECO_DIR)/plan/changes.csv: $(ECO_DIR)/plan/inputs.sha
-	@mkdir -p $(dir $@)
-	python3 scripts/eco_plan.py --def $(BASE_DEF) --output $@
 
 # SIGN-OFF
 early: build/signoff/early.pass
@@ -169,25 +136,36 @@ build/signoff/bench.pass: build/signoff/bench.sha
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/bench
 	@touch $@
 
-# SIGN-OFF OF THE WHOLE BLOCK
-# The base from synthesis to GDS, the metal-only change on it, the project's own checks,
-# then the sign-off command. Only SIGNOFF PASS with every own check passing is signed off.
+# SIGN-OFF OF BOTH RELEASES
+# The frozen design from synthesis to GDS and the metal-only change on it, the project's
+# own checks on each, then the sign-off command on each configuration, the frozen design
+# first. Only SIGNOFF PASS on both with every own check passing is signed off.
 OWN_CHECKS = clock-report metrics ir-estimate spare-map check-pin-access scan-sim xprop-sim xprop-gates engine-checks power
+BUILT = synth gds handoff check-views base-hashes eco-synth eco-plan eco-gds eco-handoff eco-check-views
 
-signoff: synth gds handoff check-views base-hashes eco-plan
-	$(MAKE) $(OWN_CHECKS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/vffn
+# $(1) further options, $(2) output folder of the frozen design's run, $(3) that of the change's
+define signoff_both
+$(MAKE) $(OWN_CHECKS)
+$(MAKE) $(OWN_CHECKS) ECO=row_cap
+@set -o pipefail; status=0; \
+$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(1) --out $(2) 2>&1 | tee $(2).log || status=1; \
+$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(1) --out $(3) 2>&1 | tee $(3).log || status=1; \
+grep -h '^SIGNOFF' $(2).log $(3).log; \
+exit $$status
+endef
+
+signoff: $(BUILT)
+	$(call signoff_both,,build/signoff/vffn,build/signoff/vffn_row_cap)
 
 # RELEASE
-# The same build and checks with the views checked, then the sign-off command's release
-# bars, under which nothing may stay open.
-release: synth gds handoff check-views base-hashes eco-plan
-	$(MAKE) $(OWN_CHECKS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out build/signoff/release
+# The same build and checks, then the sign-off command's release bars, under which
+# nothing may stay open.
+release: $(BUILT)
+	$(call signoff_both,--release,build/signoff/release,build/signoff/release_row_cap)
 
 # COMMITTED VIEWS
-# The abstract, timing views and spare map under views/ are copies of the hand-off views,
-# which sign-off's rebuilt check compares with each new build.
+# The abstract, timing views and spare map under views/ are copies of the frozen design's
+# hand-off views, which sign-off's rebuilt check compares with each new build.
 COMMITTED_VIEWS = vffn.lef $(foreach process,$(VIEW_PROCESSES),vffn_$(process).lib) vffn_spares.csv
 
 views-commit: check-views
@@ -197,22 +175,26 @@ views-commit: check-views
 # DRC DRAWS
 # The drc check runs on a draw of the die's windows. Each seed draws another set on the
 # same GDS, and the count lists the windows that no draw has checked yet and whether the
-# windows of the metal-only change were drawn. On the release 1.2 layout seed 4 draws
-# all three of them.
+# windows of the metal-only change were drawn. On the row cap's layout seed 4 draws all
+# three of them.
 DRC_SEEDS ?= 2 3 4
 DRC_JOBS ?= 3
-DRC_FIRST ?= $(firstword $(wildcard build/signoff/release/drc build/signoff/vffn/drc))
+DRC_FIRST ?= $(firstword $(wildcard build/signoff/release_row_cap/drc build/signoff/vffn_row_cap/drc))
 
-drc-draws: gds
+drc-draws: eco-gds
 	@mkdir -p build/signoff
 	@printf '%s\n' $(DRC_SEEDS) | xargs -P $(DRC_JOBS) -I SEED sh -c \
-	  '$(SIGNOFF) run $(SIGNOFF_CONFIG) --only drc --seed SEED -j $(DRC_JOBS) --out build/signoff/drc_seedSEED \
+	  '$(SIGNOFF) run $(ECO_CONFIG) --only drc --seed SEED -j $(DRC_JOBS) --out build/signoff/drc_seedSEED \
 	  > build/signoff/drc_seedSEED.log 2>&1 || { tail -5 build/signoff/drc_seedSEED.log; exit 1; }'
-	$(PYTHON_EXE) scripts/drc_windows.py --def $(FINAL_DEF) --changes $(ECO_CHANGES) --nets $(ECO_DIR)/patched.nets \
-	  $(wildcard $(DRC_FIRST)) \
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(ECO_FINAL_DIR)/vffn.def --changes $(ECO_CHANGES) \
+	  --nets $(ECO_WORK)/patched.nets $(wildcard $(DRC_FIRST)) \
 	  $(foreach seed,$(DRC_SEEDS),build/signoff/drc_seed$(seed)/drc)
 
+# The row cap as a metal-only change, with its own sign-off configuration
+include eco/eco.mk
+
 clean:
-	rm -rf $(SYNTH_DIR) $(BASE_DIR) build/equiv build/signoff/early.* build/signoff/bench.*
+	rm -rf $(SYNTH_DIR) $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_SYNTH_DIR) build/equiv build/signoff/early.* \
+	  build/signoff/bench.* build/signoff/eco_bench.*
 
 FORCE:

@@ -1,6 +1,5 @@
-Release 1.2 change of the RTL: configuration bit 37 becomes row_cap, which caps outstanding
-row requests at two. The layout build applies it in reverse to a copy of rtl/ to get the
-RTL of release 1.1, from which the base layout of the metal-only change is rebuilt.
+Release 1.2.1 change of the RTL: configuration bit 37 becomes row_cap, which caps outstanding
+row requests at two. make applies it to a copy of rtl/ in build/eco (make eco-rtl).
 
 diff --git a/rtl/act_ingress.sv b/rtl/act_ingress.sv
 index d8ede6e..178ea4e 100644

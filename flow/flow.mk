@@ -4,7 +4,6 @@ FLOW_SDC ?= constraints/func.sdc
 FLOW_BUILD ?= build
 PLACE_DENSITY ?= 0.6
 CELL_AREA ?=
-ECO_CHANGES = eco/changes.csv
 
 FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
 SCAN_DIR = $(FLOW_BUILD)/scan
@@ -88,27 +87,27 @@ check-floorplan: $(PLACE_DIR)/vffn.odb
 picture: $(FLOW_BUILD)/final/vffn.png
 
 # Cells coloured by unit, macros dark, spares black, fill and taps left out, and the
-# spares and wires of the metal-only change on top
-$(FLOW_BUILD)/final/vffn.png: $(FLOW_BUILD)/final/vffn.def flow/picture.py $(ECO_CHANGES)
-	PICTURE_DEF=$< PICTURE=$@ PICTURE_CHANGES=$(ECO_CHANGES) PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) flow/picture.py
+# spares and wires of a change list on top
+# $(1) folder of the layout, $(2) change list or nothing
+define picture_stage
+$(1)/vffn.png: $(1)/vffn.def flow/picture.py $(2)
+	PICTURE_DEF=$(1)/vffn.def PICTURE=$$@ $(if $(2),PICTURE_CHANGES=$(2)) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  $$(PYTHON_EXE) flow/picture.py
+endef
+
+$(eval $(call picture_stage,$(FLOW_BUILD)/final))
 
 CTS_DIR = $(FLOW_BUILD)/cts
 ROUTE_DIR = $(FLOW_BUILD)/route
-BASE_FINAL_DIR = $(FLOW_BUILD)/base/final
-BASE_DEF = $(BASE_FINAL_DIR)/vffn.def
-BASE_GDS = $(BASE_FINAL_DIR)/vffn.gds
-ECO_DIR = $(FLOW_BUILD)/eco
 FINAL_DIR = $(FLOW_BUILD)/final
 FINAL_DEF = $(FINAL_DIR)/vffn.def
 FINAL_GDS = $(FINAL_DIR)/vffn.gds
 
-.PHONY: cts route eco base-final base-gds metal final gds clock-report metrics ir-estimate spare-map
+.PHONY: cts route eco final gds clock-report metrics ir-estimate spare-map
 
 cts: $(CTS_DIR)/vffn.odb
 route: $(ROUTE_DIR)/vffn.odb
 eco: $(ROUTE_DIR)/eco.odb
-base-final: $(BASE_FINAL_DIR)/vffn.odb
-base-gds: $(BASE_GDS)
 final: $(FINAL_DIR)/vffn.odb
 gds: $(FINAL_GDS)
 
@@ -152,44 +151,14 @@ $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sha
 	  REPORTS=$(ROUTE_DIR)/eco_reports)
 	@cat $(ROUTE_DIR)/eco_reports/timing.rpt
 
-# FILL AND VIEWS OF THE BASE
-# The layout of release 1.1, on which release 1.2 is a metal-only change.
-$(eval $(call content_stamp,$(BASE_FINAL_DIR)/inputs.sha,\
+# FILL AND FINAL VIEWS
+$(eval $(call content_stamp,$(FINAL_DIR)/inputs.sha,\
   $(ROUTE_DIR)/eco.odb flow/finish.tcl $(FLOW_CORNERS) $(TIMING_SDC)))
 
-$(BASE_FINAL_DIR)/vffn.odb: $(BASE_FINAL_DIR)/inputs.sha
-	$(call run_stage,flow/finish.tcl,$(BASE_FINAL_DIR)/finish.log,\
-	  INPUT_DB=$(ROUTE_DIR)/eco.odb OUTPUT=$(BASE_FINAL_DIR)/vffn SDC=$(FLOW_SDC) REPORTS=$(BASE_FINAL_DIR)/reports)
-	@cat $(BASE_FINAL_DIR)/reports/timing.rpt
-
-$(BASE_DEF): $(BASE_FINAL_DIR)/vffn.odb
-
-# METAL-ONLY CHANGE
-# The change list of eco/ on the base: spare cells take the new logic, the changed nets
-# are routed in a session of their own with every other net held as special wiring, and
-# their wires are spliced into the base. No cell is added, moved or resized.
-ECO_SCRIPTS = flow/metal_apply.tcl flow/metal_route.tcl flow/metal_final.tcl scripts/eco_splice.py \
-  scripts/def_layer_diff.py
-
-$(eval $(call content_stamp,$(ECO_DIR)/inputs.sha,\
-  $(BASE_FINAL_DIR)/vffn.odb $(ECO_CHANGES) $(ECO_SCRIPTS) $(FLOW_SETUP) $(FLOW_CORNERS) $(TIMING_SDC)))
-
-$(FINAL_DIR)/vffn.odb: $(ECO_DIR)/inputs.sha
-	$(call run_stage,flow/metal_apply.tcl,$(ECO_DIR)/apply.log,\
-	  INPUT_DB=$(BASE_FINAL_DIR)/vffn.odb CHANGES=$(ECO_CHANGES) OUTPUT=$(ECO_DIR)/patched)
-	$(call run_stage,flow/metal_route.tcl,$(ECO_DIR)/route.log,\
-	  INPUT_DEF=$(ECO_DIR)/patched.def NETS=$(ECO_DIR)/patched.nets OUTPUT=$(ECO_DIR)/routed \
-	  REPORTS=$(ECO_DIR)/reports)
-	@cat $(ECO_DIR)/reports/drc_count.rpt
-	python3 scripts/eco_splice.py --patched $(ECO_DIR)/patched.def --routed $(ECO_DIR)/routed.def \
-	  --nets $(ECO_DIR)/patched.nets --output $(ECO_DIR)/spliced.def --wires $(ECO_DIR)/wires.txt
-	$(call run_stage,flow/metal_final.tcl,$(FINAL_DIR)/final.log,\
-	  INPUT_DB=$(ECO_DIR)/patched.odb WIRES=$(ECO_DIR)/wires.txt OUTPUT=$(FINAL_DIR)/vffn SDC=$(FLOW_SDC) \
-	  REPORTS=$(FINAL_DIR)/reports)
-	@cmp -s $(FINAL_DEF) $(ECO_DIR)/spliced.def \
-	  || { echo "the final DEF is not the spliced one, see $(FINAL_DEF) and $(ECO_DIR)/spliced.def"; exit 1; }
-	@cat $(FINAL_DIR)/reports/timing.rpt $(FINAL_DIR)/reports/new_paths.rpt
-	python3 scripts/def_layer_diff.py --base $(BASE_DEF) --changed $(FINAL_DEF) --output $(FINAL_DIR)/reports/layer_diff.rpt
+$(FINAL_DIR)/vffn.odb: $(FINAL_DIR)/inputs.sha
+	$(call run_stage,flow/finish.tcl,$(FINAL_DIR)/finish.log,\
+	  INPUT_DB=$(ROUTE_DIR)/eco.odb OUTPUT=$(FINAL_DIR)/vffn SDC=$(FLOW_SDC) REPORTS=$(FINAL_DIR)/reports)
+	@cat $(FINAL_DIR)/reports/timing.rpt
 
 $(FINAL_DEF): $(FINAL_DIR)/vffn.odb
 
@@ -205,15 +174,16 @@ $(1)/vffn.gds: $(1)/gds.sha
 	@tail -n 3 $(1)/gds.log
 endef
 
-$(eval $(call gds_stage,$(BASE_FINAL_DIR)))
 $(eval $(call gds_stage,$(FINAL_DIR)))
 
 # MEASUREMENTS
 # Each runs on every call and fails on a target that is missed. They measure the
 # files as they stand: a missing input stops them, and none of them starts the flow,
 # because a copy of the build whose file dates moved would otherwise rebuild stages.
-MEASURE_DB ?= $(FINAL_DIR)/vffn.odb
-IR_DB ?= $(FINAL_DIR)/vffn.odb
+# MEASURED_DIR names the layout that they measure and where their reports go.
+MEASURED_DIR ?= $(FINAL_DIR)
+MEASURE_DB ?= $(MEASURED_DIR)/vffn.odb
+IR_DB ?= $(MEASURED_DIR)/vffn.odb
 
 # $(1) target, $(2) files
 define need_inputs
@@ -224,29 +194,30 @@ endef
 
 clock-report:
 	$(call need_inputs,$@,$(MEASURE_DB) $(FLOW_SDC))
-	$(call run_stage,flow/clock_report.tcl,$(FINAL_DIR)/clock_report.log,\
-	  INPUT_DB=$(MEASURE_DB) SDC=$(FLOW_SDC) REPORT=$(FINAL_DIR)/reports/clock.rpt)
-	@cat $(FINAL_DIR)/reports/clock.rpt
+	$(call run_stage,flow/clock_report.tcl,$(MEASURED_DIR)/clock_report.log,\
+	  INPUT_DB=$(MEASURE_DB) SDC=$(FLOW_SDC) REPORT=$(MEASURED_DIR)/reports/clock.rpt)
+	@cat $(MEASURED_DIR)/reports/clock.rpt
 
 metrics:
 	$(call need_inputs,$@,$(MEASURE_DB))
-	$(call run_stage,flow/design_metrics.tcl,$(FINAL_DIR)/metrics.log,\
-	  INPUT_DB=$(MEASURE_DB) REPORT=$(FINAL_DIR)/reports/metrics.rpt)
-	@cat $(FINAL_DIR)/reports/metrics.rpt
+	$(call run_stage,flow/design_metrics.tcl,$(MEASURED_DIR)/metrics.log,\
+	  INPUT_DB=$(MEASURE_DB) REPORT=$(MEASURED_DIR)/reports/metrics.rpt)
+	@cat $(MEASURED_DIR)/reports/metrics.rpt
 
 ir-estimate:
 	$(call need_inputs,$@,$(IR_DB) $(FLOW_SDC))
-	$(call run_stage,flow/ir_estimate.tcl,$(FINAL_DIR)/ir.log,\
-	  INPUT_DB=$(IR_DB) SDC=$(FLOW_SDC) REPORT=$(FINAL_DIR)/reports/ir.rpt)
-	@cat $(FINAL_DIR)/reports/ir.rpt
+	$(call run_stage,flow/ir_estimate.tcl,$(MEASURED_DIR)/ir.log,\
+	  INPUT_DB=$(IR_DB) SDC=$(FLOW_SDC) REPORT=$(MEASURED_DIR)/reports/ir.rpt)
+	@cat $(MEASURED_DIR)/reports/ir.rpt
 
-# Every free spare fixed where the base has it, tied and open, each used one on the
-# nets of the change list, and the map
-SPARE_MAP = python3 scripts/spare_map.py --def $(FINAL_DEF) --lef $(CELL_LEFS) --changes $(ECO_CHANGES) --base $(BASE_DEF)
+# Every free spare fixed, tied and open, each used one on the nets of the change list
+# that SPARE_CHANGES gives, and the map
+SPARE_CHANGES ?=
 
 spare-map:
-	$(call need_inputs,$@,$(FINAL_DEF) $(BASE_DEF))
-	$(SPARE_MAP) --output $(FINAL_DIR)/reports/spares.csv
+	$(call need_inputs,$@,$(MEASURED_DIR)/vffn.def)
+	python3 scripts/spare_map.py --def $(MEASURED_DIR)/vffn.def --lef $(CELL_LEFS) $(SPARE_CHANGES) \
+	  --output $(MEASURED_DIR)/reports/spares.csv
 
 # DAMAGED DATABASE
 # For the fault check of sign-off only: a script of tests/faults rewrites the measured
@@ -256,8 +227,8 @@ spare-map:
 damage-db:
 	@test -f "$(DAMAGE)" || { echo "damage-db: no script DAMAGE=$(DAMAGE)"; exit 1; }
 	$(call need_inputs,$@,$(MEASURE_DB))
-	$(call run_stage,$(DAMAGE),$(FINAL_DIR)/damage.log,INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(MEASURE_DB))
-	@grep '^FAULT' $(FINAL_DIR)/damage.log
+	$(call run_stage,$(DAMAGE),$(MEASURED_DIR)/damage.log,INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(MEASURE_DB))
+	@grep '^FAULT' $(MEASURED_DIR)/damage.log
 
 # HAND-OFF VIEWS
 # GDS, abstract, final netlist, a timing view and parasitics per corner, and the SDC of
@@ -273,43 +244,53 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
 
 .PHONY: handoff check-views
 
+# $(1) folder of the layout, $(2) hand-off folder, $(3) its work folder, $(4) the stage that
+# wrote the parasitics, $(5) make target, $(6) arguments of the spare map, $(7) their files,
+# $(8) an abstract that this one must equal but for its first line, and whose copy it keeps
+define handoff_stage
+$$(eval $$(call content_stamp,$(3)/inputs.sha,\
+  $(1)/vffn.odb $(1)/vffn.v $(1)/vffn.spef $(1)/vffn.gds flow/views.tcl flow/pin_cutouts.tcl \
+  flow/mode_sdc.tcl $(1)/vffn.def scripts/spare_map.py $(7) $(8) \
+  $$(FLOW_CORNERS) $$(TIMING_SDC) $$(foreach mode,$$(VIEW_MODES),constraints/$$(mode).sdc),$(4) $(5)))
+
+$$(addprefix $(2)/,$$(VIEW_FILES)) &: $(3)/inputs.sha
+	@rm -rf $(2) $(3)/logs
+	@mkdir -p $(2) $(3)/logs
+	@for corner in $$(VIEW_CORNERS); do \
+	  log=$(3)/logs/views_$$$$corner.log; \
+	  echo "flow/views.tcl into $(2)/ for the $$$$corner corner"; \
+	  VIEW_CORNER=$$$$corner INPUT_DB=$(1)/vffn.odb SDC=$$(FLOW_SDC) SPEF=$(1)/vffn.spef \
+	    OUTPUT_DIR=$(2) MAKE_TARGET=$(5) $$(PNR) flow/views.tcl > $$$$log 2>&1 \
+	    || { tail -20 $$$$log; echo "flow/views.tcl failed, see $$$$log"; exit 1; }; \
+	  grep '^VIEW' $$$$log; \
+	done
+	@for mode in $$(VIEW_MODES); do \
+	  log=$(3)/logs/sdc_$$$$mode.log; \
+	  echo "flow/mode_sdc.tcl into $(2)/ for the $$$$mode mode"; \
+	  INPUT_DB=$(1)/vffn.odb SDC=constraints/$$$$mode.sdc OUTPUT=$(2)/vffn_$$$$mode.sdc MAKE_TARGET=$(5) \
+	    $$(PNR) flow/mode_sdc.tcl > $$$$log 2>&1 \
+	    || { tail -20 $$$$log; echo "flow/mode_sdc.tcl failed, see $$$$log"; exit 1; }; \
+	done
+	@for process in $$(VIEW_PROCESSES); do \
+	  sed -e '1,20{/^\*PROGRAM /s|.*|*PROGRAM "$(4)"|;/^\*VERSION /s|.*|*VERSION ""|}' \
+	    $(1)/vffn.spef > $(2)/vffn_$$$$process.spef; \
+	done
+	cp $(1)/vffn.v $(2)/vffn.v
+	cp $(1)/vffn.gds $(2)/vffn.gds
+	$(if $(8),@tail -n +2 $(2)/vffn.lef | cmp -s - <(tail -n +2 $(8)) \
+	  || { echo "the abstract in $(2) is not that of $(8)"; exit 1; }; cp $(8) $(2)/vffn.lef)
+	python3 scripts/spare_map.py --def $(1)/vffn.def --lef $$(CELL_LEFS) $(6) --made-by "make $(5)" \
+	  --output $(2)/vffn_spares.csv
+endef
+
 handoff: $(HANDOFF_VIEWS)
 
 $(FINAL_DIR)/vffn.v $(FINAL_DIR)/vffn.spef: $(FINAL_DIR)/vffn.odb
 
-$(eval $(call content_stamp,$(HANDOFF_WORK)/inputs.sha,\
-  $(FINAL_DIR)/vffn.odb $(FINAL_DIR)/vffn.v $(FINAL_DIR)/vffn.spef $(FINAL_GDS) flow/views.tcl flow/pin_cutouts.tcl \
-  flow/mode_sdc.tcl $(FINAL_DEF) $(BASE_DEF) $(ECO_CHANGES) scripts/spare_map.py \
-  $(FLOW_CORNERS) $(TIMING_SDC) $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)))
-
 # The kit has one set of RC rules, so the parasitics of every corner are the one
 # extraction of the final stage. Their header names that stage in place of the writer.
 # The hand-off folder holds the views alone, and stamp and logs stay beside it.
-$(HANDOFF_VIEWS) &: $(HANDOFF_WORK)/inputs.sha
-	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)/logs
-	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/logs
-	@for corner in $(VIEW_CORNERS); do \
-	  log=$(HANDOFF_WORK)/logs/views_$$corner.log; \
-	  echo "flow/views.tcl into $(HANDOFF_DIR)/ for the $$corner corner"; \
-	  VIEW_CORNER=$$corner INPUT_DB=$(FINAL_DIR)/vffn.odb SDC=$(FLOW_SDC) SPEF=$(FINAL_DIR)/vffn.spef \
-	    OUTPUT_DIR=$(HANDOFF_DIR) $(PNR) flow/views.tcl > $$log 2>&1 \
-	    || { tail -20 $$log; echo "flow/views.tcl failed, see $$log"; exit 1; }; \
-	  grep '^VIEW' $$log; \
-	done
-	@for mode in $(VIEW_MODES); do \
-	  log=$(HANDOFF_WORK)/logs/sdc_$$mode.log; \
-	  echo "flow/mode_sdc.tcl into $(HANDOFF_DIR)/ for the $$mode mode"; \
-	  INPUT_DB=$(FINAL_DIR)/vffn.odb SDC=constraints/$$mode.sdc OUTPUT=$(HANDOFF_DIR)/vffn_$$mode.sdc \
-	    $(PNR) flow/mode_sdc.tcl > $$log 2>&1 \
-	    || { tail -20 $$log; echo "flow/mode_sdc.tcl failed, see $$log"; exit 1; }; \
-	done
-	@for process in $(VIEW_PROCESSES); do \
-	  sed -e '1,20{/^\*PROGRAM /s|.*|*PROGRAM "flow/metal_final.tcl"|;/^\*VERSION /s|.*|*VERSION ""|}' \
-	    $(FINAL_DIR)/vffn.spef > $(HANDOFF_DIR)/vffn_$$process.spef; \
-	done
-	cp $(FINAL_DIR)/vffn.v $(HANDOFF_DIR)/vffn.v
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/vffn.gds
-	$(SPARE_MAP) --output $(HANDOFF_DIR)/vffn_spares.csv
+$(eval $(call handoff_stage,$(FINAL_DIR),$(HANDOFF_DIR),$(HANDOFF_WORK),flow/finish.tcl,handoff))
 
 # VIEW CHECK
 # Each view is read by the tool that takes it, against the platform's files, one corner
@@ -320,16 +301,17 @@ VIEW_CHECK_DIR ?= $(HANDOFF_DIR)
 VIEW_CHECK_LOGS = $(HANDOFF_WORK)/check
 TOOL_NAMES = $(notdir $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)))
 
-check-views: handoff
-	@rm -rf $(VIEW_CHECK_LOGS)
-	@mkdir -p $(VIEW_CHECK_LOGS)
+# $(1) folder of the views, $(2) folder of the logs
+define check_views
+	@rm -rf $(2)
+	@mkdir -p $(2)
 	@for file in $(VIEW_FILES); do \
-	  [ -s $(VIEW_CHECK_DIR)/$$file ] || { echo "check-views: $(VIEW_CHECK_DIR)/$$file is missing or empty"; exit 1; }; \
+	  [ -s $(1)/$$file ] || { echo "check-views: $(1)/$$file is missing or empty"; exit 1; }; \
 	done
 	@for corner in $(VIEW_CORNERS); do \
 	  for script in check_views check_budgets; do \
-	    log=$(VIEW_CHECK_LOGS)/$${script}_$$corner.log; \
-	    CHECK_CORNER=$$corner VIEWS=$(VIEW_CHECK_DIR) WORK=$(VIEW_CHECK_LOGS) SDC=$(FLOW_SDC) \
+	    log=$(2)/$${script}_$$corner.log; \
+	    CHECK_CORNER=$$corner VIEWS=$(1) WORK=$(2) SDC=$(FLOW_SDC) \
 	      $(PNR) flow/$$script.tcl > $$log 2>&1 \
 	      || { grep -E '^\[ERROR|^Error|^ERROR' $$log | head -5; echo "check-views: flow/$$script.tcl fails at the $$corner corner, see $$log"; exit 1; }; \
 	    if grep -E '^\[WARNING' $$log | grep -v 'ORD-2100'; then \
@@ -338,14 +320,18 @@ check-views: handoff
 	    grep -E '^(VIEWS|BUDGETS)' $$log; \
 	  done; \
 	done
-	@klayout -b -r flow/check_gds.py -rd gds=$(VIEW_CHECK_DIR)/vffn.gds -rd lef=$(VIEW_CHECK_DIR)/vffn.lef \
-	  > $(VIEW_CHECK_LOGS)/gds.log 2>&1 \
-	  || { tail -5 $(VIEW_CHECK_LOGS)/gds.log; echo "check-views: the GDS fails, see $(VIEW_CHECK_LOGS)/gds.log"; exit 1; }
-	@grep '^GDS' $(VIEW_CHECK_LOGS)/gds.log
-	@if grep -l -i -a -E '$(subst $(space),|,$(strip $(TOOL_NAMES)))' $(addprefix $(VIEW_CHECK_DIR)/,$(VIEW_FILES)); then \
+	@klayout -b -r flow/check_gds.py -rd gds=$(1)/vffn.gds -rd lef=$(1)/vffn.lef \
+	  > $(2)/gds.log 2>&1 \
+	  || { tail -5 $(2)/gds.log; echo "check-views: the GDS fails, see $(2)/gds.log"; exit 1; }
+	@grep '^GDS' $(2)/gds.log
+	@if grep -l -i -a -E '$(subst $(space),|,$(strip $(TOOL_NAMES)))' $(addprefix $(1)/,$(VIEW_FILES)); then \
 	  echo "check-views: the files above name a tool"; exit 1; \
 	fi
 	@echo "VIEWS PASS"
+endef
+
+check-views: handoff
+	$(call check_views,$(VIEW_CHECK_DIR),$(VIEW_CHECK_LOGS))
 
 # PIN ACCESS
 # The committed abstract and slow timing view stand as a macro in a wrapper die, each

@@ -26,6 +26,7 @@ if {[string match "*set_driving_cell -library*" $text]} {
   stage_error "$output still ties a driver to a library"
 }
 
+set make_target [expr {[info exists ::env(MAKE_TARGET)] ? $::env(MAKE_TARGET) : "handoff"}]
 set channel [open $output w]
-puts -nonewline $channel "# Written by flow/mode_sdc.tcl (make handoff) from $::env(SDC)[string range $text $end end]"
+puts -nonewline $channel "# Written by flow/mode_sdc.tcl (make $make_target) from $::env(SDC)[string range $text $end end]"
 close $channel

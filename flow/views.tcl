@@ -5,6 +5,7 @@ set timing_corners [list $corner]
 source [file join [file dirname [info script]] corners.tcl]
 
 set output_dir $::env(OUTPUT_DIR)
+set make_target [expr {[info exists ::env(MAKE_TARGET)] ? $::env(MAKE_TARGET) : "handoff"}]
 file mkdir $output_dir
 
 # The writer puts its own banner on the first line. Each view names this
@@ -33,7 +34,7 @@ read_spef $::env(SPEF)
 set process [string tolower [dict get $corner_process $corner]]
 set liberty $output_dir/vffn_$process.lib
 write_timing_model -library_name vffn_$process -corner $corner $liberty
-name_generator $liberty "/* Written by flow/views.tcl (make handoff) from the final layout at the $corner corner */"
+name_generator $liberty "/* Written by flow/views.tcl (make $make_target) from the final layout at the $corner corner */"
 
 # Mean clock arrival at the registers, which every arc of the view includes
 set arrival [mean_clock_arrival clk $corner]
@@ -44,5 +45,5 @@ if {$corner eq "slow"} {
   set abstract $output_dir/vffn.lef
   write_abstract_lef -bloat_occupied_layers $abstract
   source [file join [file dirname [info script]] pin_cutouts.tcl]
-  name_generator $abstract "# Written by flow/views.tcl and flow/pin_cutouts.tcl (make handoff) from the final layout"
+  name_generator $abstract "# Written by flow/views.tcl and flow/pin_cutouts.tcl (make $make_target) from the final layout"
 }

@@ -29,8 +29,7 @@ module act_ingress (
   output logic [1:0]  write_seq,         // token sequence of the packet being written
   output logic [7:0]  write_count,       // words written of that packet
   output logic [3:0]  act_flags,         // framing flag of each packet by sequence
-  output logic        clock_on,
-  output logic        row_cap            // outstanding row requests capped at two
+  output logic        clock_on
 );
 
   localparam logic [1:0] MODE_STREAM  = 2'd0;
@@ -227,18 +226,6 @@ module act_ingress (
       pending <= {31'd0, 5'd0, 5'd0, 5'd0, 7'd31};
     else
       pending <= {in_data[30:0], in_data[36:32], in_data[44:40], in_data[52:48], in_data[62:56]};
-  end
-
-  // ROW REQUEST CAP
-  // Bit 37 of a configuration beat. It does not travel with a token: it holds from the
-  // edge that takes the beat out of the input register until the next configuration
-  // beat or reset. The register is on the block clock, because release 1.2 builds it
-  // from a spare flop of release 1.1, which sits ahead of every clock gate.
-  always_ff @(posedge clk) begin
-    if (rst)
-      row_cap <= 1'b0;
-    else if (config_beat)
-      row_cap <= in_data[37];
   end
 
   logic run_clk;

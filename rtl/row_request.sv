@@ -4,7 +4,6 @@ module row_request (
   input  logic        rst,
   input  logic        port_clear,
   input  logic        scan_en,
-  input  logic        row_cap,           // at most two requests outstanding
 
   // QUEUE HEAD
   input  logic        head_offered,
@@ -87,13 +86,8 @@ module row_request (
   assign head_take = region_enable && !head_valid && head_offered;
 
   // Only a transfer lowers desc_ready, so with no descriptor pending it stays high
-  // until the descriptor of this request has gone. A credit comes back only with
-  // slot_free, so under the cap a request waits for three free slots, that is for fewer
-  // than two outstanding; requests already outstanding are never withdrawn.
-  logic slot_short;
-
-  assign slot_short = (credits == 3'd0) || (row_cap && (credits < 3'd3));
-  assign can_raise  = desc_ready && !desc_valid && !slot_short;
+  // until the descriptor of this request has gone.
+  assign can_raise = desc_ready && !desc_valid && (credits != 3'd0);
   assign raise     = can_raise && !req_valid
                      && (head_take ? !head_end_in : (head_valid && !head_end));
   assign push_end  = head_valid && head_end && !desc_valid && !req_valid;

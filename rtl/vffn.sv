@@ -174,7 +174,6 @@ module vffn #(
   logic [7:0]  write_count;
   logic [3:0]  act_flags;
   logic        ingress_clock_on;
-  logic        row_cap;
 
   logic [7:0]  element;
   logic        element_valid;
@@ -247,8 +246,7 @@ module vffn #(
     .write_seq        (write_seq),
     .write_count      (write_count),
     .act_flags        (act_flags),
-    .clock_on         (ingress_clock_on),
-    .row_cap          (row_cap)
+    .clock_on         (ingress_clock_on)
   );
 
   token_ctrl u_token_ctrl (
@@ -351,7 +349,6 @@ module vffn #(
     .rst               (rst),
     .port_clear        (port_clear),
     .scan_en           (scan_en),
-    .row_cap           (row_cap),
     .head_offered      (queue_valid),
     .head_end_in       (queue_end),
     .head_flag_in      (queue_flag),

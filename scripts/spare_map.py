@@ -11,6 +11,7 @@ parser.add_argument("--output", required=True)
 parser.add_argument("--lef", nargs="+", required=True, help="cell LEF files")
 parser.add_argument("--changes", help="change list of a metal-only change, whose spares are in use")
 parser.add_argument("--base", help="DEF of the layout that the change starts from")
+parser.add_argument("--made-by", default="make handoff", help="make target named in the map's first line")
 arguments = parser.parse_args()
 
 # PIN DIRECTIONS FROM THE CELL LEFS
@@ -141,13 +142,17 @@ if faults:
     sys.exit(f"spare map: {len(faults)} spare pins are used, such as {faults[0]}")
 
 # MAP
-lines = ["# Written by scripts/spare_map.py (make handoff) from the final layout",
-         "instance,cell,x_um,y_um,orientation,nearest_unit,nearest_register_um,use"]
+# The use column comes with a change list only.
+columns = "instance,cell,x_um,y_um,orientation,nearest_unit,nearest_register_um"
+lines = [f"# Written by scripts/spare_map.py ({arguments.made_by}) from the final layout",
+         columns + (",use" if arguments.changes else "")]
 for name, master, _, (x, y), orientation in sorted(spares):
     register, (rx, ry) = min(registers, key=lambda item: (item[1][0] - x) ** 2 + (item[1][1] - y) ** 2)
     distance = math.hypot(rx - x, ry - y)
-    use = used[name]["function"] if name in used else "free"
-    lines.append(f"{name},{master},{x:.3f},{y:.3f},{orientation},{unit_of(register)},{distance:.1f},{use}")
+    line = f"{name},{master},{x:.3f},{y:.3f},{orientation},{unit_of(register)},{distance:.1f}"
+    if arguments.changes:
+        line += "," + (used[name]["function"] if name in used else "free")
+    lines.append(line)
 with open(arguments.output, "w") as output:
     output.write("\n".join(lines) + "\n")
 

@@ -118,23 +118,19 @@ modes = ["shift"]
 input_ns = [0.0, 2.000]
 output_ns = [0.0, 2.000]
 
-# Release 1.2 is a metal-only change of the routed layout of release 1.1, which make
-# rebuilds from the 1.1 RTL as build/base and whose hashes the first [[rebuilt]] entry
-# holds to those of the release. The changed nets are routed on M2 to M5 alone, so M6
-# to M9 and the vias between them and below M6 cannot change.
+# Outline, signal pins and their order stay those of release 1.0. The start also holds
+# the memories, because the check reads it as a netlist too and stops on one without
+# a cell. scripts/start_def.py wrote it from the final DEF of the release with
+# --masters fakeram7_128x64 fakeram_256x64 fakeregfile_128x64.
 [frozen]
-start = "build/base/final/vffn.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "release 1.2 changes only wires and vias of the release 1.1 layout"
+start = "signoff/start_release_1_0.def"
+keep = ["pins", "pin_order", "outline"]
 
+# The frozen design must still rebuild to the layout of release 1.1, on which the row cap
+# of eco/ is made.
 [[rebuilt]]
 committed = "eco/base_release_1_1.sha256"
-built = "build/base/release_1_1.sha256"
-
-[[rebuilt]]
-committed = "eco/changes.csv"
-built = "build/eco/plan/changes.csv"
+built = "build/final/release_1_1.sha256"
 
 [[rebuilt]]
 committed = "views/vffn.lef"
@@ -221,7 +217,7 @@ build = "python3 tests/faults/spare_used.py build/final/vffn.def"
 command = "make -s spare-map"
 says = "spare pins are used"
 release = true
-needs = ["build/final/vffn.def", "build/base/final/vffn.def"]
+needs = ["build/final/vffn.def"]
 
 # The abstract of release 1.0, every layer blocked over the whole die
 [[fault]]

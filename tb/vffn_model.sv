@@ -11,19 +11,15 @@ package vffn_model;
 
   // CONFIGURATION
 
-  // A token keeps the fields that it was started with, but row_cap acts on the block from its beat on
-  // and changes only when requests are raised, never a result.
   typedef struct packed {
     logic [30:0] threshold;
     logic [4:0]  gate_shift;
     logic [4:0]  up_shift;
     logic [4:0]  hid_shift;
     logic [6:0]  groups;
-    logic        row_cap;       // at most two row requests outstanding
   } config_t;
 
-  localparam int ROW_CAP_BIT = 37;
-  localparam logic [63:0] CONFIG_FIELDS = 64'h7F1F_1F3F_7FFF_FFFF;
+  localparam logic [63:0] CONFIG_FIELDS = 64'h7F1F_1F1F_7FFF_FFFF;
 
   function automatic config_t reset_config();
     config_t c;
@@ -32,19 +28,17 @@ package vffn_model;
     c.up_shift = '0;
     c.hid_shift = '0;
     c.groups = 7'd31;
-    c.row_cap = 1'b0;
     return c;
   endfunction
 
   function automatic config_t make_config(int threshold, int gate_shift, int up_shift, int hid_shift,
-                                          int groups, bit row_cap = 0);
+                                          int groups);
     config_t c;
     c.threshold = threshold[30:0];
     c.gate_shift = gate_shift[4:0];
     c.up_shift = up_shift[4:0];
     c.hid_shift = hid_shift[4:0];
     c.groups = groups[6:0];
-    c.row_cap = row_cap;
     return c;
   endfunction
 
@@ -55,12 +49,10 @@ package vffn_model;
     c.up_shift = beat[44:40];
     c.hid_shift = beat[52:48];
     c.groups = beat[62:56];
-    c.row_cap = beat[ROW_CAP_BIT];
     return c;
   endfunction
 
-  // Reserved bits are taken from filler, so a beat can carry junk where the block must ignore it. Bit 37
-  // is a field and never junk, because a stray cap would slow every later request.
+  // Reserved bits are taken from filler, so a beat can carry junk where the block must ignore it.
   function automatic logic [63:0] encode_config(config_t c, logic [63:0] filler = '0);
     logic [63:0] beat;
     beat = filler & ~CONFIG_FIELDS;
@@ -69,7 +61,6 @@ package vffn_model;
     beat[44:40] = c.up_shift;
     beat[52:48] = c.hid_shift;
     beat[62:56] = c.groups;
-    beat[ROW_CAP_BIT] = c.row_cap;
     return beat;
   endfunction
 
@@ -326,16 +317,6 @@ package vffn_model;
     bit user;
     bit last;
     int source;                 // token_data index, -1 for a configuration beat
-    int peak;                   // outstanding requests that those raised under this beat must reach
-    int wait_outstanding;       // offered once the last beat's peak is reached and this many are outstanding
-    bit after_requests;         // offered once every request of the tokens before it is taken
-    int wait_requests;          // that count of requests, from compute()
-    int hold_at;                // request of the token before at which req_ready is held low, from 1
-    int hold_requests;          // requests taken before that hold, from compute()
-    int take_edge;              // edge of the held request's handshake, from the next beat's handshake
-    int rise_edge;              // edge on which the request after it must rise, 0 for any
-    int held_outstanding;       // outstanding requests that the case needs once the held one is taken
-    bit paced;                  // taken exactly two edges after the beat before it
   } act_beat_t;
 
   typedef struct {
@@ -395,9 +376,6 @@ package vffn_model;
     int stall_beat = 0;         // result beat of that token at which the stall starts
     int stall_cycles = 0;
     bit test_mode = 0;          // the epoch runs with the reset synchronizer bypassed
-    int reset_peak = 0;         // peak of the requests raised before the first configuration beat
-    int token_latency[int];     // fixed fabric latency for the rows of a token
-    int spacing_tokens[$];      // tokens whose request spacing under the row cap is reported
 
     packet_t weights[$];
     packet_t rows[$];
@@ -416,67 +394,28 @@ package vffn_model;
       return designs.size() - 1;
     endfunction
 
-    function void add_config(config_t c, logic [63:0] filler = '0, int peak = 0, int wait_outstanding = 0);
+    function void add_config(config_t c, logic [63:0] filler = '0);
       act_beat_t b;
       b.data = encode_config(c, filler);
       b.user = 1;
       b.last = filler[0];
       b.source = -1;
-      b.peak = peak;
-      b.wait_outstanding = wait_outstanding;
-      b.after_requests = 0;
-      b.wait_requests = 0;
-      b.hold_at = 0;
-      b.hold_requests = 0;
-      b.take_edge = 0;
-      b.rise_edge = 0;
-      b.held_outstanding = 0;
-      b.paced = 0;
       act.push_back(b);
-    endfunction
-
-    function void hold_last_beat();
-      act[act.size() - 1].after_requests = 1;
-    endfunction
-
-    // Two configuration beats around a request held at the port. The first keeps the row cap and
-    // goes once the held request is raised, and the second changes the cap two edges later.
-    function void add_cap_change(config_t c, int peak, int lead_peak, int hold_at, int take_edge, int rise_edge,
-                                 int held_outstanding);
-      config_t lead = c;
-      lead.row_cap = !c.row_cap;
-      add_config(lead, '0, lead_peak);
-      act[act.size() - 1].hold_at = hold_at;
-      act[act.size() - 1].take_edge = take_edge;
-      act[act.size() - 1].rise_edge = rise_edge;
-      act[act.size() - 1].held_outstanding = held_outstanding;
-      add_config(c, '0, peak);
-      act[act.size() - 1].paced = 1;
     endfunction
 
     // An activation packet of a design. A config beat can be put before beat config_at.
     function void add_packet(int source, int beats = ACT_BEATS, bit last = 1, int config_at = -1,
-                             config_t c = reset_config(), int peak = 0, int wait_outstanding = 0);
+                             config_t c = reset_config());
       act_beat_t b;
       logic [255:0] junk;
       for (int i = 0; i < beats; i++) begin
         if (i == config_at)
-          add_config(c, '0, peak, wait_outstanding);
+          add_config(c);
         junk = junk256(designs[source].uid, i);
         b.data = i < ACT_BEATS ? designs[source].act_beat(i) : junk[63:0];
         b.user = 0;
         b.last = last && i == beats - 1;
         b.source = source;
-        b.peak = 0;
-        b.wait_outstanding = 0;
-        b.after_requests = 0;
-        b.wait_requests = 0;
-        b.hold_at = 0;
-        b.hold_requests = 0;
-        b.take_edge = 0;
-        b.rise_edge = 0;
-        b.held_outstanding = 0;
-        b.paced = 0;
         act.push_back(b);
       end
     endfunction
@@ -517,8 +456,6 @@ package vffn_model;
       int needed;
       int sent;
       int ordinal[$];
-      int tokens_before[int];
-      int held_token[int];
       byte xe[WIDTH];
       int up_sum;
       byte h;
@@ -530,10 +467,6 @@ package vffn_model;
       foreach (act[i]) begin
         if (act[i].user) begin
           pending = decode_config(act[i].data);
-          if (act[i].after_requests)
-            tokens_before[i] = tokens.size() + (frame.position > 0);
-          if (act[i].hold_at > 0)
-            held_token[i] = tokens.size() - 1;
           continue;
         end
         e = frame.beat(act[i].last, act[i].source);
@@ -597,19 +530,6 @@ package vffn_model;
         error = "weight packet built from two sent packets";
       if (groups.size() != needed)
         error = $sformatf("weight framing gave %0d groups for %0d", groups.size(), needed);
-      foreach (tokens_before[i])
-        foreach (requests[k])
-          if (requests[k].token < tokens_before[i])
-            act[i].wait_requests = k + 1;
-      foreach (held_token[i]) begin
-        act[i].hold_requests = -1;
-        foreach (requests[k])
-          if (requests[k].token == held_token[i] && act[i].hold_requests < 0)
-            act[i].hold_requests = k + act[i].hold_at;
-        if (act[i].hold_requests < 0 || act[i].hold_requests >= requests.size())
-          error = $sformatf("token %0d has no request %0d to hold for a row cap change", held_token[i],
-                            act[i].hold_at);
-      end
 
       // rows as sent, one packet for each request, with faults
       foreach (requests[i])

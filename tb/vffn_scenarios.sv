@@ -13,11 +13,6 @@ package vffn_scenarios;
   localparam int RESET_IN_ROWS = 2;      // while a row packet is being sent, after reset_at requests
   localparam int RESET_IN_RESULT = 3;    // at result beat reset_at of the epoch's third token
 
-  // Fabric latencies of the tokens that measure request spacing under the row cap
-  localparam int CAP_LATENCIES[3] = '{0, 100, 200};
-  localparam int CAP_CHANGE_LATENCY = 300;
-  localparam int CAP_HELD_EDGES = 16;    // edges a raised request is held past a cap change
-
   // SURVIVOR PATTERNS
 
   function automatic bits_t per_group(rng r, int count, int survivors);
@@ -172,11 +167,11 @@ package vffn_scenarios;
 
     // Each draw is a statement of its own, because the order in which arguments or operands are
     // evaluated differs between simulators.
-    function void set_config(config_t c, int peak = 0, int wait_outstanding = 0);
+    function void set_config(config_t c);
       logic [63:0] filler;
       filler[63:32] = r.next();
       filler[31:0] = r.next();
-      p.add_config(c, filler, peak, wait_outstanding);
+      p.add_config(c, filler);
       pending = c;
     endfunction
 
@@ -258,7 +253,7 @@ package vffn_scenarios;
 
   // Every token has survivors in its last group while the next token's configuration differs in
   // every field. The configuration for token 3 arrives inside token 2's activation packet.
-  function automatic plan config_change(rng r, bit cap_cases);
+  function automatic plan config_change(rng r);
     builder b = new("config_change", r);
     config_t mid = make_config(40000, 12, 10, 5, 0);
     int index;
@@ -274,67 +269,7 @@ package vffn_scenarios;
     void'(b.token(from_counts(r, 128, '{2, 0, 1, 2})));
     b.set_config(make_config(5000, 11, 11, 6, 0));
     void'(b.token(from_counts(r, 32, '{5})));
-    if (cap_cases)
-      row_cap_changes(b);
     return b.finish();
-  endfunction
-
-  // The row cap is set while four requests are outstanding, inside an activation packet and then
-  // between tokens, and cleared the same two ways. The slow fabric keeps a burst of four requests
-  // outstanding for about 430 cycles, and each beat is held back until its case stands.
-  function automatic void row_cap_changes(builder b);
-    config_t open = make_config(20000, 12, 12, 6, 1);
-    config_t capped = make_config(20000, 12, 12, 6, 1, 1);
-    int first = b.p.designs.size();
-    int index;
-
-    b.set_config(open, 4);
-    b.p.hold_last_beat();
-    void'(b.token(from_counts(b.r, 64, '{6, 6})));
-    index = b.prepare(from_counts(b.r, 64, '{4, 4}));
-    b.p.add_packet(index, ACT_BEATS, 1, 8, capped, 2, 4);
-    b.pending = capped;
-
-    b.set_config(open, 4, 2);
-    void'(b.token(from_counts(b.r, 64, '{8, 2})));
-    b.set_config(capped, 2, 4);
-    void'(b.token(from_counts(b.r, 64, '{3, 6})));
-
-    index = b.prepare(from_counts(b.r, 64, '{5, 3}));
-    b.p.add_packet(index, ACT_BEATS, 1, 8, open, 4, 2);
-    b.pending = open;
-    void'(b.token(from_counts(b.r, 64, '{8, 8})));
-
-    held_request_changes(b);
-    for (int t = first; t < b.p.designs.size(); t++)
-      b.p.token_latency[t] = CAP_CHANGE_LATENCY;
-  endfunction
-
-  // Each case holds req_ready low once some requests of a token are taken, so that the next is raised
-  // and waits, and changes the cap around it. The token's first group has no survivor, which gives the
-  // requests before it time to finish. In the first three cases the held request is taken one edge
-  // before the cap beat or on its edge, so that the request after it could rise on edge 1 or 2 after
-  // the beat. Set, it must rise on edge 1 under the old value. Cleared, it must rise on edge 2 and not
-  // before. Set with the held request taken on the beat's edge, it must wait. In the last two cases
-  // the request stays raised for CAP_HELD_EDGES past the change.
-  function automatic void held_request_changes(builder b);
-    config_t open = make_config(20000, 12, 12, 6, 1);
-    config_t capped = make_config(20000, 12, 12, 6, 1, 1);
-
-    // edges 1 and 2
-    void'(b.token(from_counts(b.r, 64, '{0, 6})));
-    b.p.add_cap_change(capped, 2, 3, 1, -1, 1, 2);
-    void'(b.token(from_counts(b.r, 64, '{0, 6})));
-    b.p.add_cap_change(open, 4, 0, 1, -1, 2, 2);
-    void'(b.token(from_counts(b.r, 64, '{0, 6})));
-    b.p.add_cap_change(capped, 2, 0, 1, 0, 0, 2);
-
-    // held across the change
-    void'(b.token(from_counts(b.r, 64, '{0, 6})));
-    b.p.add_cap_change(open, 4, 0, 1, CAP_HELD_EDGES, 0, 2);
-    void'(b.token(from_counts(b.r, 64, '{0, 6})));
-    b.p.add_cap_change(capped, 2, 0, 3, CAP_HELD_EDGES, 0, 4);
-    b.pending = capped;
   endfunction
 
   function automatic plan short_tokens(rng r);
@@ -364,26 +299,14 @@ package vffn_scenarios;
     return b.finish();
   endfunction
 
-  function automatic plan all_survive(rng r, bit cap_cases);
+  function automatic plan all_survive(rng r);
     builder b = new("all_survive", r);
-    int index;
     b.set_config(make_config(1000, 13, 12, 6, 2));
     void'(b.token(from_counts(r, 96, '{32, 32, 8})));
     b.set_config(make_config(20000, 12, 12, 6, 1));
     void'(b.token(from_counts(r, 64, '{32, 3})));
     b.set_config(make_config(0, 12, 13, 5, 0));
     void'(b.token(from_counts(r, 32, '{5})));
-
-    // Row cap at two, one token of six groups at 25% density for each fabric latency. Each token
-    // starts once the requests before it are all taken, so that its own go under its beat.
-    if (cap_cases)
-      foreach (CAP_LATENCIES[i]) begin
-        b.set_config(make_config(20000, 12, 12, 6, 5, 1), 2);
-        b.p.hold_last_beat();
-        index = b.token(per_group(r, 192, 8));
-        b.p.token_latency[index] = CAP_LATENCIES[i];
-        b.p.spacing_tokens.push_back(index);
-      end
     return b.finish();
   endfunction
 
@@ -552,7 +475,7 @@ package vffn_scenarios;
     void'(b.token(per_group(b.r, 32, 0)));
   endfunction
 
-  function automatic plans_t reset_epochs(rng r, bit cap_cases);
+  function automatic plans_t reset_epochs(rng r);
     plans_t epochs;
     builder b;
     bits_t want;
@@ -592,28 +515,6 @@ package vffn_scenarios;
     void'(b.token(per_group(r, 32, 3)));
     epochs.push_back(b.finish());
 
-    // Row cap set when the reset comes. The next epoch starts without a configuration beat, so only
-    // the reset can have cleared the cap before its burst of four requests.
-    if (cap_cases) begin
-      b = new("reset_row_cap", r);
-      b.p.reset_kind = RESET_IN_ROWS;
-      b.p.reset_at = 4;
-      b.set_config(make_config(r.range(0, 30000), 12, 11, 4, 0, 1), 2);
-      for (int t = 0; t < 2; t++)
-        b.p.token_latency[b.token(per_group(r, 32, 6))] = 200;
-      epochs.push_back(b.finish());
-
-      b = new("reset_cap_cleared", r);
-      b.p.reset_kind = RESET_IN_ROWS;
-      b.p.reset_at = 5;
-      b.p.reset_peak = 4;
-      want = new[1024];
-      for (int n = 0; n < 6; n++)
-        want[n * 5] = 1;
-      b.p.token_latency[b.token(want)] = 200;
-      epochs.push_back(b.finish());
-    end
-
     // The last epoch starts without a configuration beat, so its first token runs with the reset
     // configuration: 1,024 neurons and all shifts 0.
     b = new("reset_last", r);
@@ -627,7 +528,7 @@ package vffn_scenarios;
     return epochs;
   endfunction
 
-  function automatic plans_t build(string test, int seed, bit cap_cases = 1);
+  function automatic plans_t build(string test, int seed);
     rng r = new(seed);
     plans_t epochs;
     case (test)
@@ -635,12 +536,12 @@ package vffn_scenarios;
       "density10": epochs.push_back(density10(r));
       "idle": epochs.push_back(idle(r));
       "random": epochs.push_back(random_traffic(r));
-      "config_change": epochs.push_back(config_change(r, cap_cases));
+      "config_change": epochs.push_back(config_change(r));
       "short_tokens": epochs.push_back(short_tokens(r));
-      "all_survive": epochs.push_back(all_survive(r, cap_cases));
+      "all_survive": epochs.push_back(all_survive(r));
       "malformed": epochs.push_back(malformed(r));
       "arith": epochs.push_back(arith(r));
-      "reset": epochs = reset_epochs(r, cap_cases);
+      "reset": epochs = reset_epochs(r);
       "long_token": epochs.push_back(long_token(r));
       default: ;
     endcase

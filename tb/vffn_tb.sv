@@ -11,9 +11,6 @@ module vffn_tb;
   localparam int ERROR_LIMIT = 5;
   localparam int STRAY = -2;                // row_request while stray row beats are sent
   localparam int WEIGHT_HOLD_FROM = 1000;   // first beat of a group at which wgt_tready may drop
-  localparam int CAP_FROM = 2;              // edge after a beat's handshake from which its cap rules a rise
-  localparam int SLOT_LIFE = 260;           // cycles a slot stays taken past the fetch latency
-  localparam int OFFER_LIMIT = 20000;       // cycles a configuration beat may be held back for its case
 
   // PORTS
 
@@ -105,27 +102,6 @@ module vffn_tb;
   bit          stall_done;
   longint      stall_end;
 
-  // row cap
-  typedef struct {
-    longint cycle;              // edge at which the configuration beat was taken
-    bit     cap;
-    int     peak;               // expected most outstanding, 0 for none
-    int     reached;            // most outstanding after taking a request raised under it
-  } cap_step_t;
-
-  cap_step_t   cap_steps[$];      // configuration beats of the epoch, after the reset state
-  int          raise_step;        // step under which the waiting request was raised
-  int          request_step[$];   // step of each request taken
-  longint      request_cycle[$];  // edge at which each request was taken
-  int          outstanding_then[2]; // outstanding requests one and two edges ago
-  bit          req_valid_seen;
-  int          offer_wait;
-  bit          ready_held;        // req_ready low for a cap change around a raised request
-  act_beat_t   held_case;         // configuration beat that holds it
-  longint      lead_edge;         // edge at which that beat was taken
-  longint      release_at;        // edge at which the held request is to be taken
-  longint      rise_at;           // edge on which the next request must rise, -1 for any
-
   // REPORTING
 
   function automatic void abort(string message);
@@ -186,18 +162,6 @@ module vffn_tb;
     stall_left = 0;
     stall_done = 0;
     stall_end = 0;
-    cap_steps.delete();
-    cap_steps.push_back('{cycle: -10, cap: 0, peak: current.reset_peak, reached: 0});
-    raise_step = 0;
-    request_step.delete();
-    request_cycle.delete();
-    outstanding_then = '{0, 0};
-    req_valid_seen = 0;
-    offer_wait = 0;
-    ready_held = 0;
-    lead_edge = -10;
-    release_at = -1;
-    rise_at = -1;
   endfunction
 
   // Slots that may still be taken: rows not yet sent in full, and rows sent less than SLOT_HOLD
@@ -210,106 +174,6 @@ module vffn_tb;
       busy++;
     end
     return busy;
-  endfunction
-
-  // ROW CAP
-
-  function automatic bit cap_now();
-    return cap_steps.size() > 0 && cap_steps[$].cap;
-  endfunction
-
-  // Step under which a request rose. The bench samples before each edge, so it sees req_valid high one
-  // edge after the edge on which it rose.
-  function automatic int step_at(longint rise);
-    for (int i = cap_steps.size() - 1; i > 0; i--)
-      if (cap_steps[i].cycle + CAP_FROM <= rise)
-        return i;
-    return 0;
-  endfunction
-
-  function automatic void take_config(act_beat_t a);
-    config_t c = decode_config(a.data);
-    int outstanding = req_count - rows_done;
-    if (c.row_cap != cap_now())
-      $display("row cap %0d at cycle %0d with %0d requests outstanding", c.row_cap, cycle, outstanding);
-    if (outstanding < a.wait_outstanding)
-      fail($sformatf("row cap %0d taken with %0d requests outstanding, the case needs %0d", c.row_cap,
-                     outstanding, a.wait_outstanding));
-    if (c.row_cap)
-      latency_wait = 0;
-    cap_steps.push_back('{cycle: cycle, cap: c.row_cap, peak: a.peak, reached: 0});
-
-    // cap change around a held request
-    if (a.hold_at > 0) begin
-      held_case = a;
-      lead_edge = cycle;
-      release_at = cycle + 2 + a.take_edge;
-    end
-    if (a.paced && cycle != lead_edge + 2)
-      fail($sformatf("row cap %0d taken %0d edges after the beat before it, the case needs 2", c.row_cap,
-                     cycle - lead_edge));
-  endfunction
-
-  // Outstanding counts as the fabric sees it, from the request handshake to the last beat of the row.
-  // The block keeps the slot until the down pass ends, so its own count is never lower. A request that
-  // the bench sees rise was decided two edges earlier, when under the cap at most one other may have
-  // been outstanding.
-  function automatic void raise_request();
-    raise_step = step_at(cycle - 1);
-    if (cap_steps[raise_step].cap && outstanding_then[1] > 1)
-      fail($sformatf("request raised under the row cap with %0d outstanding", outstanding_then[1]));
-    if (rise_at >= 0) begin
-      $display("request rose on edge %0d after the row cap beat at cycle %0d", cycle - 1 - lead_edge - 2,
-               lead_edge + 2);
-      if (cycle - 1 != rise_at)
-        fail($sformatf("request rose on edge %0d after the row cap beat, the case needs edge %0d",
-                       cycle - 1 - lead_edge - 2, rise_at - lead_edge - 2));
-      rise_at = -1;
-    end
-  endfunction
-
-  // req_ready is high only on the edge before release_at, so the held request is taken on that edge.
-  function automatic void release_request(int outstanding);
-    $display("held request taken on edge %0d after the row cap beat at cycle %0d, %0d outstanding",
-             cycle - lead_edge - 2, lead_edge + 2, outstanding);
-    if (outstanding < held_case.held_outstanding)
-      fail($sformatf("held request taken with %0d outstanding, the case needs %0d", outstanding,
-                     held_case.held_outstanding));
-    ready_held = 0;
-    if (held_case.rise_edge != 0)
-      rise_at = lead_edge + 2 + held_case.rise_edge;
-  endfunction
-
-  function automatic bit may_offer(act_beat_t a);
-    bit ready = req_count >= a.wait_requests &&
-                (a.wait_outstanding == 0 ||
-                 (cap_steps[$].reached >= cap_steps[$].peak && req_count - rows_done >= a.wait_outstanding));
-    if (ready && a.hold_at > 0) begin
-      if (req_count >= a.hold_requests)
-        ready_held = 1;
-      ready = ready_held && req_pending;
-    end
-    if (ready) begin
-      offer_wait = 0;
-      return 1;
-    end
-    if (++offer_wait > OFFER_LIMIT)
-      abort($sformatf("configuration beat held back for %0d cycles: %0d of %0d requests taken, %0d outstanding, %0d reached of %0d under row cap %0d",
-                      OFFER_LIMIT, req_count, a.wait_requests, req_count - rows_done, cap_steps[$].reached,
-                      cap_steps[$].peak, cap_steps[$].cap));
-    return 0;
-  endfunction
-
-  function automatic void check_cap_steps();
-    foreach (cap_steps[i]) begin
-      if (cap_steps[i].peak == 0)
-        continue;
-      $display("row cap %0d from cycle %0d: %0d requests outstanding at most, %0d expected", cap_steps[i].cap,
-               cap_steps[i].cycle, cap_steps[i].reached, cap_steps[i].peak);
-      if (cap_steps[i].reached != cap_steps[i].peak)
-        fail($sformatf("requests under row cap %0d from cycle %0d reached %0d outstanding, not %0d",
-                       cap_steps[i].cap, cap_steps[i].cycle, cap_steps[i].reached, cap_steps[i].peak));
-    end
   endfunction
 
   // CHECKS
@@ -353,12 +217,7 @@ module vffn_tb;
                      current.requests[req_count].neuron, current.requests[req_count].token));
     end
     fabric_request.push_back(req_count);
-    if (req_count < current.requests.size() && current.token_latency.exists(current.requests[req_count].token))
-      fabric_due.push_back(cycle + current.token_latency[current.requests[req_count].token]);
-    else
-      fabric_due.push_back(cycle + traffic.range(current.latency_min, current.latency_max));
-    request_step.push_back(raise_step);
-    request_cycle.push_back(cycle);
+    fabric_due.push_back(cycle + traffic.range(current.latency_min, current.latency_max));
     req_count++;
 
     // filler rows for rows lost to two framing errors in a row
@@ -379,7 +238,7 @@ module vffn_tb;
     if (groups_done < current.groups.size()) begin
       g = current.groups[groups_done];
       if (current.latency_rule && slot_known && g.survivors > 0 && req_count == g.requests_before &&
-          busy_slots() < (cap_now() ? 2 : 4)) begin
+          busy_slots() < 4) begin
         latency_wait = 1;
         latency_age = 0;
         latency_group = groups_done;
@@ -389,10 +248,9 @@ module vffn_tb;
     groups_done++;
   endfunction
 
-  function automatic void monitor(bit act_hs, bit wgt_hs, bit row_hs, bit req_hs, bit res_hs);
+  function automatic void monitor(bit wgt_hs, bit row_hs, bit req_hs, bit res_hs);
     frame_event_t e;
     bit discarding;
-    int outstanding;
 
     if ($isunknown({wgt_tready, row_tready, act_tready, req_valid, res_tvalid}))
       fail("unknown value on a ready or valid output");
@@ -405,18 +263,7 @@ module vffn_tb;
     if (res_hs)
       check_result();
 
-    // configuration beats
-    if (act_hs && current.act[act_index].user)
-      take_config(current.act[act_index]);
-
     // requests
-    if (req_valid === 1'b1 && !req_valid_seen) begin
-      raise_request();
-    end else if (rise_at >= 0 && cycle > rise_at) begin
-      fail($sformatf("no request rose on edge %0d after the row cap beat", rise_at - lead_edge - 2));
-      rise_at = -1;
-    end
-    req_valid_seen = req_valid === 1'b1;
     if (req_pending && (req_valid !== 1'b1 || req_index !== req_held))
       fail("request changed or withdrawn before req_ready");
     req_pending = req_valid === 1'b1 && req_ready !== 1'b1;
@@ -475,20 +322,8 @@ module vffn_tb;
         bubble_used = 0;
       end
     end
-    outstanding = req_count - rows_done;
-    if (outstanding > 4)
-      fail($sformatf("%0d requests outstanding", outstanding));
-    if (req_hs && cap_steps[request_step[req_count - 1]].reached < outstanding)
-      cap_steps[request_step[req_count - 1]].reached = outstanding;
-    if (req_hs && ready_held)
-      release_request(outstanding);
-
-    // Requests raised before the cap stay outstanding, so the limit of two holds once the newest
-    // request went under the cap.
-    if (outstanding > 2 && cap_steps[request_step[req_count - 1]].cap)
-      fail($sformatf("%0d requests outstanding under the row cap", outstanding));
-    outstanding_then[1] = outstanding_then[0];
-    outstanding_then[0] = outstanding;
+    if (req_count - rows_done > 4)
+      fail($sformatf("%0d requests outstanding", req_count - rows_done));
 
     // nothing may move while idle
     if (idle_watch && outputs() !== idle_outputs)
@@ -508,14 +343,10 @@ module vffn_tb;
     act_beat_t a;
     packet_t p;
     logic [255:0] junk;
-    bit ready;
 
     if (rst_n !== 1'b1 || hold) begin
       junk = junk256(traffic.next(), 1);
-      // Junk keeps the row cap as it stands, so that a junk configuration beat taken on the first
-      // edges of a reset can never clear the cap in the reset's place.
       if (hold && (act_tvalid !== 1'b1 || act_hs)) begin
-        junk[ROW_CAP_BIT] = cap_now();
         act_tdata <= junk[63:0];
         act_tuser <= junk[64];
         act_tlast <= junk[65];
@@ -541,7 +372,7 @@ module vffn_tb;
       act_index++;
       act_on = 0;
     end
-    if (!act_on && act_index < current.act.size() && row_request != STRAY && may_offer(current.act[act_index]) &&
+    if (!act_on && act_index < current.act.size() && row_request != STRAY &&
         traffic.percent(current.valid_percent)) begin
       a = current.act[act_index];
       act_tdata <= a.data;
@@ -601,10 +432,7 @@ module vffn_tb;
     end
     row_tvalid <= row_on;
 
-    ready = traffic.percent(current.ready_percent);
-    if (ready_held)
-      ready = cycle == release_at - 1;
-    req_ready <= ready;
+    req_ready <= traffic.percent(current.ready_percent);
     if (!stall_done && res_token == current.stall_token && res_beat >= current.stall_beat) begin
       stall_left = current.stall_cycles;
       stall_done = 1;
@@ -647,7 +475,7 @@ module vffn_tb;
         live = 1;
       end
     end else if (live) begin
-      monitor(act_hs, wgt_hs, row_hs, req_hs, res_hs);
+      monitor(wgt_hs, row_hs, req_hs, res_hs);
     end
 
     drive(act_hs, wgt_hs, row_hs);
@@ -720,36 +548,6 @@ module vffn_tb;
     $display("FIGURE cycles_per_group %0d.%0d", tenths / 10, tenths % 10);
   endfunction
 
-  // Request spacing under the row cap, from the first request of a token's second group to its last,
-  // beside the spacing that two slots give: one survivor per (latency + SLOT_LIFE) / 2 cycles.
-  function automatic void report_cap_spacing();
-    int token;
-    int latency;
-    int taken[$];
-    int per_group;
-    int span;
-    longint tenths;
-    foreach (current.spacing_tokens[i]) begin
-      token = current.spacing_tokens[i];
-      latency = current.token_latency[token];
-      taken.delete();
-      foreach (current.requests[k])
-        if (current.requests[k].token == token)
-          taken.push_back(k);
-      per_group = taken.size() / (int'(current.tokens[token].cfg.groups) + 1);
-      span = taken.size() - 1 - per_group;
-      if (per_group == 0 || span <= 0 || taken[taken.size() - 1] >= request_cycle.size()) begin
-        fail($sformatf("no request spacing for token %0d", token));
-        continue;
-      end
-      tenths = ((request_cycle[taken[taken.size() - 1]] - request_cycle[taken[per_group]]) * 10 * per_group
-                + span / 2) / span;
-      $display("FIGURE capped_cycles_per_group_l%0d %0d.%0d", latency, tenths / 10, tenths % 10);
-      tenths = per_group * (latency + SLOT_LIFE) * 5;
-      $display("FIGURE capped_derived_cycles_per_group_l%0d %0d.%0d", latency, tenths / 10, tenths % 10);
-    end
-  endfunction
-
   initial begin
     clk = 0;
     rst_n = 1;
@@ -804,7 +602,7 @@ module vffn_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     traffic = new(seed + 1000);
-    epochs = build(test, seed, !$test$plusargs("no_row_cap"));
+    epochs = build(test, seed);
     if (epochs.size() == 0) begin
       $display("BENCH FAIL unknown test %s", test);
       $fatal(1, "unknown test %s", test);
@@ -827,7 +625,6 @@ module vffn_tb;
       wait_live();
       if (i + 1 < epochs.size()) begin
         wait_reset_point(epochs[i]);
-        check_cap_steps();
         apply_reset(epochs[i + 1], 16);
       end else begin
         wait_finished();
@@ -849,8 +646,6 @@ module vffn_tb;
 
     if (test == "workload")
       report_throughput();
-    report_cap_spacing();
-    check_cap_steps();
     if (current.latency_rule)
       $display("request latency checked at %0d of %0d group ends", latency_checks, current.groups.size());
     if (errors > 0) begin
