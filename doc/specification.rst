@@ -352,10 +352,10 @@ whatever the density. Each survivor takes 128 cycles in the up engine and 128 in
 engine, and the engines overlap, so 8 survivors a group keep the sparse path busy in every
 cycle. The derivation of the remaining costs:
 
-- A row slot is taken at the request and freed when the down pass ends. With the up pass
-  following the row's arrival, a slot lives for the fetch latency plus about 260 cycles.
-  At full rate a survivor starts every 128 cycles, so four slots cover a slot life of 512
-  cycles, and the full rate holds for a fetch latency of up to about 250 cycles. The
+- A row slot is taken when its request is raised and freed when its down pass ends. A
+  slot lives for the fetch latency L plus 279 cycles when no engine holds it up, as derived
+  below. At full rate a survivor starts every 128 cycles, so four slots cover a slot life
+  of 512 cycles, and the full rate holds for a fetch latency of up to 233 cycles. The
   interface note guarantees 200 cycles.
 - The output accumulators hold one token. The drain reads one word of all four
   accumulators every 4 cycles, because the 64-bit result port takes one beat a cycle, so
@@ -378,30 +378,73 @@ the tokens in between. This is the steady-state spacing of tokens, so start-up a
 final drain do not dilute it, and two lost cycles per survivor would show as 16 cycles a
 group.
 
-With ``row_cap`` set, only two slots are in use. Each still lives for the fetch latency L
-plus about 260 cycles, because at this rate the engines are free when a row arrives, and
-rows therefore arrive at 2 / (L + 260) a cycle. Over a group of 1,024 cycles that is 2,048 / (L + 260)
-survivors, against 4,096 / (L + 260) with four slots, where the sparse engines stop it at
-8. Put the other way, 8 survivors a group take 4 x (L + 260) cycles a group under the cap.
+We count a slot's life from the rise of its request to the rise of the next request that
+takes the same slot. L is the number of edges from the request handshake to the edge that
+takes the first row beat, and it is at least 1, because the fabric answers one cycle after
+the handshake at the earliest. Each term ends on the edge at which the next one starts:
+
+=========== ====== ========================== =========================================
+term        cycles starts at                  ends at
+=========== ====== ========================== =========================================
+request     1      ``req_valid`` rises        request handshake
+fetch       L      request handshake          first row beat taken
+row         127    first row beat taken       last row beat taken
+status      4      last row beat taken        up pass end (read of word 127 issued)
+up tail     14     up pass end                ``hid_valid`` rises
+handoff     2      ``hid_valid`` rises        down pass start
+down pass   128    down pass start            down pass end (read of word 127 issued)
+free        2      down pass end              credit back in ``row_request``
+raise       1      credit back                next ``req_valid`` rises
+total       L+279
+=========== ====== ========================== =========================================
+
+The terms come from the pipeline as follows:
+
+- Row: a row is 128 beats, one a cycle when the fabric does not stall it.
+- Status: the row buffer takes a beat into its input register on the edge of the
+  handshake. The slot status follows the beats by two cycles, the longest a beat can wait
+  in the write skid register, and is registered once more. The up engine issues the read of
+  the last word on the next edge.
+- The up pass starts when its descriptor arrives, two edges after the handshake, or when
+  the previous pass ends. It reads word i four edges after row beat i is taken, so the
+  previous pass may end as late as the third edge after the first row beat without adding
+  a term.
+- Up tail: seven edges take the last word through the buffer read, the partial products,
+  the adder tree and the accumulator, and seven more through the up requantizer (two),
+  the gate product (two), the hidden requantizer (two) and the output register.
+- Handoff: the down engine's hidden value queue takes the value on one edge, and the pass
+  starts on the next.
+- Free: ``slot_free`` is registered from the last down read, and the credit counter takes
+  it on the next edge. ``req_valid`` is registered from the credits.
+
+With ``row_cap`` set, only two slots are in use, and each turns every L + 279 cycles. When
+both slots are free, two requests go out a few cycles apart and the second row waits for
+the first on the row stream. From then on the two slots stay 128 cycles apart. The row,
+the up pass and the down pass of the later slot each start on the edge on which those of
+the earlier slot end, and the earlier slot's next request rises L + 151 cycles after the
+later one. No term waits for an engine, and requests alternate 128 and L + 151 cycles
+apart. Over a group of 1,024 cycles that gives 2,048 / (L + 279) survivors, against
+4,096 / (L + 279) with four slots, where the sparse engines stop it at 8. Put the other
+way, 8 survivors a group take 4 x (L + 279) cycles a group under the cap.
 
 =========== =========== =============== =============== ===================
 L (cycles)  slot life   four slots      two slots       two slots, cycles
                         (survivors a    (survivors a    a group at 8
                         group)          group)          survivors
 =========== =========== =============== =============== ===================
-0           260         8 (25%)         7.9 (24.6%)     1,040
-50          310         8 (25%)         6.6 (20.6%)     1,240
-100         360         8 (25%)         5.7 (17.8%)     1,440
-150         410         8 (25%)         5.0 (15.6%)     1,640
-200         460         8 (25%)         4.5 (13.9%)     1,840
-250         510         8 (25%)         4.0 (12.5%)     2,040
+1           280         8 (25%)         7.3 (22.9%)     1,120
+50          329         8 (25%)         6.2 (19.5%)     1,316
+100         379         8 (25%)         5.4 (16.9%)     1,516
+150         429         8 (25%)         4.8 (14.9%)     1,716
+200         479         8 (25%)         4.3 (13.4%)     1,916
+250         529         7.7 (24.2%)     3.9 (12.1%)     2,116
 =========== =========== =============== =============== ===================
 
-Under the cap the slots alone give 1,040 cycles a group at L = 0, and the drain wait at
+Under the cap the slots alone give 1,120 cycles a group at L = 1, and the drain wait at
 each token boundary comes on top, as at full rate. A capped block therefore misses the
-limit of 1,040 even with no fabric latency, and that limit holds with ``row_cap`` at 0
-only. The cap still sustains 12.5% up to L = 250, and the 10% density load (3.2 survivors
-a group) up to L of about 380.
+limit of 1,040 even at the shortest fetch latency, and that limit holds with ``row_cap`` at
+0 only. The cap still sustains 12.5% up to L = 233, and the 10% density load (3.2
+survivors a group) up to L of about 360.
 
 Verification
 ------------
@@ -456,14 +499,18 @@ those rising from H+2 to the new one. Directed cases place a request on H+1 and 
 a cap that acts a cycle early or late fails the run, and a request held at the port while
 the cap changes must stay valid, with its index, until it is taken. The cases rest on the
 RTL raising the next request two edges after a handshake, which the interface does not
-state; a change of that spacing fails them rather than passing them. The capped
-spacing is 1,117.5, 1,503.4 and 1,893.1 cycles a group at latencies of 0, 100 and 200,
-4 to 7% above the derived 1,040, 1,440 and 1,840, because a slot lives about 275 to 280
-cycles beyond the fetch latency in these runs. ``make cap-mutants`` runs 43 mutants of the
-release 1.2 lines (each operator, condition and constant of the request gate, the cap
-register's reset, enable and data, the cap input stuck, the cap acting an edge early or
-late, and a request withdrawn under the cap) through the three runs that carry the cap
-phases, and all 43 are caught.
+state; a change of that spacing fails them rather than passing them. The bench's
+fabric takes the first beat of a row L edges after the handshake, and one edge after it
+at a latency of 0, so the capped tokens of ``all_survive`` run at L = 1, 100 and 200.
+They measure 1,117.5, 1,503.4 and 1,893.1 cycles a group against the derived 1,120, 1,516
+and 1,916. The measured figure averages the 39 request intervals from the first request
+of the token's second group to its last. These alternate 128 and L + 151 cycles and hold
+one more short interval than long ones, so the figure lies (L + 23) x 8 / 78 cycles a
+group below the mean, which is 2.5, 12.6 and 22.9 cycles (0.2 to 1.2%).
+``make cap-mutants`` runs 43 mutants of the release 1.2 lines (each operator, condition
+and constant of the request gate, the cap register's reset, enable and data, the cap input
+stuck, the cap acting an edge early or late, and a request withdrawn under the cap)
+through the three runs that carry the cap phases, and all 43 are caught.
 
 The project's own checks cover what sign-off does not: a scan shift through all 16
 chains of the routed netlist in shift mode, a four-state reset run of the RTL and of the

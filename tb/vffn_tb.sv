@@ -12,8 +12,17 @@ module vffn_tb;
   localparam int STRAY = -2;                // row_request while stray row beats are sent
   localparam int WEIGHT_HOLD_FROM = 1000;   // first beat of a group at which wgt_tready may drop
   localparam int CAP_FROM = 2;              // edge after a beat's handshake from which its cap rules a rise
-  localparam int SLOT_LIFE = 260;           // cycles a slot stays taken past the fetch latency
   localparam int OFFER_LIMIT = 20000;       // cycles a configuration beat may be held back for its case
+
+  // slot life past the fetch latency
+  localparam int REQUEST_CYCLES = 1;        // req_valid rise to handshake
+  localparam int ROW_CYCLES = ROW_BEATS - 1;  // first row beat to last
+  localparam int STATUS_CYCLES = 4;         // last row beat to up pass end
+  localparam int UP_TAIL_CYCLES = 14;       // up pass end to hid_valid
+  localparam int HANDOFF_CYCLES = 2;        // hid_valid to down pass start
+  localparam int DOWN_PASS_CYCLES = ROW_BEATS;
+  localparam int FREE_CYCLES = 2;           // down pass end to the credit's return
+  localparam int RAISE_CYCLES = 1;          // credit to the next req_valid rise
 
   // PORTS
 
@@ -721,10 +730,12 @@ module vffn_tb;
   endfunction
 
   // Request spacing under the row cap, from the first request of a token's second group to its last,
-  // beside the spacing that two slots give: one survivor per (latency + SLOT_LIFE) / 2 cycles.
+  // beside the spacing that two slots give: one survivor per half a slot life.
   function automatic void report_cap_spacing();
     int token;
     int latency;
+    int fetch;
+    int slot_life;
     int taken[$];
     int per_group;
     int span;
@@ -745,7 +756,12 @@ module vffn_tb;
       tenths = ((request_cycle[taken[taken.size() - 1]] - request_cycle[taken[per_group]]) * 10 * per_group
                 + span / 2) / span;
       $display("FIGURE capped_cycles_per_group_l%0d %0d.%0d", latency, tenths / 10, tenths % 10);
-      tenths = per_group * (latency + SLOT_LIFE) * 5;
+
+      // The fabric model takes a row's first beat one edge after the handshake at the earliest.
+      fetch = latency > 1 ? latency : 1;
+      slot_life = REQUEST_CYCLES + fetch + ROW_CYCLES + STATUS_CYCLES + UP_TAIL_CYCLES + HANDOFF_CYCLES
+                  + DOWN_PASS_CYCLES + FREE_CYCLES + RAISE_CYCLES;
+      tenths = per_group * slot_life * 5;
       $display("FIGURE capped_derived_cycles_per_group_l%0d %0d.%0d", latency, tenths / 10, tenths % 10);
     end
   endfunction
