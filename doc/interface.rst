@@ -151,6 +151,26 @@ With fewer requests outstanding than the limit (four, or two under ``row_cap``) 
 empty survivor queue, ``req_valid`` rises at most 8 cycles after the handshake of the last
 weight beat of a group that has a survivor.
 
+A request is raised no sooner than the second edge after the previous one is taken.
+Number the rising edges after a request handshake from 1:
+
+- ``req_valid`` falls on the handshake edge and does not rise on edge 1.
+- The next request rises on edge 2 when the survivor queue already holds the token's next
+  survivor and fewer requests than the limit are outstanding, counting the one just taken
+  and every earlier one whose row the block has not consumed by edge 1. The limit is the
+  one that the Configuration section gives for a request rising on edge 2. Within a group
+  the next survivor is always in the queue by then, because the block finds the survivors
+  of a group one a cycle.
+- Otherwise the request rises on a later edge, once both hold. The first request of a
+  later token never rises on edge 2, because the block passes the end of the current
+  token to its sparse side first.
+
+This is the same two-edge step as that of a ``row_cap`` change. With a configuration beat
+taken on edge C, a request taken on edge C-1 can be followed on edge C+1, still under the
+old value, and a request taken on edge C is followed on edge C+2 at the earliest, under the
+new value. A request that is already valid at the port when the beat is taken stays valid,
+with its index, until it is taken.
+
 Framing
 -------
 

@@ -138,8 +138,13 @@ A survivor descriptor is offered by a register that rises in the cycle after its
 handshake on ``req_``, so the sparse side knows every request before its first row beat can
 arrive (the fabric answers one cycle after the handshake at the earliest). ``req_valid`` is
 raised only while ``desc_ready`` is high and no descriptor is pending. Only transfers lower
-``desc_ready``, so it is still high when the descriptor follows the handshake. Each token sends its survivors in request order, then
-exactly one end marker, also when it has no survivor.
+``desc_ready``, so it is still high when the descriptor follows the handshake. The pending
+descriptor holds ``req_valid`` low on the edge after each handshake, so the next request
+rises on the second edge at the earliest, which gives the request spacing rule of the
+interface note's Row requests section. Each token sends its survivors in request order,
+then exactly one end marker, also when it has no survivor. The end marker takes the
+descriptor register for a cycle of its own, so the first request of the next token comes
+later still.
 
 Slot credits: ``row_request`` starts with four credits and spends one on each request. The
 sparse side pulses ``slot_free`` for one cycle when a survivor's down pass has ended, and
@@ -498,8 +503,9 @@ from edge H+2, and the bench holds requests rising on H+1 or earlier to the old 
 those rising from H+2 to the new one. Directed cases place a request on H+1 and on H+2, so
 a cap that acts a cycle early or late fails the run, and a request held at the port while
 the cap changes must stay valid, with its index, until it is taken. The cases rest on the
-RTL raising the next request two edges after a handshake, which the interface does not
-state; a change of that spacing fails them rather than passing them. The bench's
+request spacing rule of the interface note's Row requests section, by which a request
+taken on edge H is followed on edge H+2 when a survivor of its group waits and the limit
+allows it, and never on H+1. A change of that spacing fails them rather than passing them. The bench's
 fabric takes the first beat of a row L edges after the handshake, and one edge after it
 at a latency of 0, so the capped tokens of ``all_survive`` run at L = 1, 100 and 200.
 They measure 1,117.5, 1,503.4 and 1,893.1 cycles a group against the derived 1,120, 1,516
