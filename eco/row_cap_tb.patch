@@ -410,20 +410,29 @@ index cddf50d..0e18306 100644
        default: ;
      endcase
 diff --git a/tb/vffn_tb.sv b/tb/vffn_tb.sv
-index ca84a60..7fd1560 100644
+index ca84a60..8b1df94 100644
 --- a/tb/vffn_tb.sv
 +++ b/tb/vffn_tb.sv
-@@ -11,6 +11,9 @@ module vffn_tb;
+@@ -11,6 +11,18 @@ module vffn_tb;
    localparam int ERROR_LIMIT = 5;
    localparam int STRAY = -2;                // row_request while stray row beats are sent
    localparam int WEIGHT_HOLD_FROM = 1000;   // first beat of a group at which wgt_tready may drop
 +  localparam int CAP_FROM = 2;              // edge after a beat's handshake from which its cap rules a rise
-+  localparam int SLOT_LIFE = 260;           // cycles a slot stays taken past the fetch latency
 +  localparam int OFFER_LIMIT = 20000;       // cycles a configuration beat may be held back for its case
++
++  // slot life past the fetch latency
++  localparam int REQUEST_CYCLES = 1;        // req_valid rise to handshake
++  localparam int ROW_CYCLES = ROW_BEATS - 1;  // first row beat to last
++  localparam int STATUS_CYCLES = 4;         // last row beat to up pass end
++  localparam int UP_TAIL_CYCLES = 14;       // up pass end to hid_valid
++  localparam int HANDOFF_CYCLES = 2;        // hid_valid to down pass start
++  localparam int DOWN_PASS_CYCLES = ROW_BEATS;
++  localparam int FREE_CYCLES = 2;           // down pass end to the credit's return
++  localparam int RAISE_CYCLES = 1;          // credit to the next req_valid rise
  
    // PORTS
  
-@@ -102,6 +105,27 @@ module vffn_tb;
+@@ -102,6 +114,27 @@ module vffn_tb;
    bit          stall_done;
    longint      stall_end;
  
@@ -451,7 +460,7 @@ index ca84a60..7fd1560 100644
    // REPORTING
  
    function automatic void abort(string message);
-@@ -162,6 +186,18 @@ module vffn_tb;
+@@ -162,6 +195,18 @@ module vffn_tb;
      stall_left = 0;
      stall_done = 0;
      stall_end = 0;
@@ -470,7 +479,7 @@ index ca84a60..7fd1560 100644
    endfunction
  
    // Slots that may still be taken: rows not yet sent in full, and rows sent less than SLOT_HOLD
-@@ -176,6 +212,106 @@ module vffn_tb;
+@@ -176,6 +221,106 @@ module vffn_tb;
      return busy;
    endfunction
  
@@ -577,7 +586,7 @@ index ca84a60..7fd1560 100644
    // CHECKS
  
    function automatic void check_quiet();
-@@ -217,7 +353,12 @@ module vffn_tb;
+@@ -217,7 +362,12 @@ module vffn_tb;
                       current.requests[req_count].neuron, current.requests[req_count].token));
      end
      fabric_request.push_back(req_count);
@@ -591,7 +600,7 @@ index ca84a60..7fd1560 100644
      req_count++;
  
      // filler rows for rows lost to two framing errors in a row
-@@ -238,7 +379,7 @@ module vffn_tb;
+@@ -238,7 +388,7 @@ module vffn_tb;
      if (groups_done < current.groups.size()) begin
        g = current.groups[groups_done];
        if (current.latency_rule && slot_known && g.survivors > 0 && req_count == g.requests_before &&
@@ -600,7 +609,7 @@ index ca84a60..7fd1560 100644
          latency_wait = 1;
          latency_age = 0;
          latency_group = groups_done;
-@@ -248,9 +389,10 @@ module vffn_tb;
+@@ -248,9 +398,10 @@ module vffn_tb;
      groups_done++;
    endfunction
  
@@ -612,7 +621,7 @@ index ca84a60..7fd1560 100644
  
      if ($isunknown({wgt_tready, row_tready, act_tready, req_valid, res_tvalid}))
        fail("unknown value on a ready or valid output");
-@@ -263,7 +405,18 @@ module vffn_tb;
+@@ -263,7 +414,18 @@ module vffn_tb;
      if (res_hs)
        check_result();
  
@@ -631,7 +640,7 @@ index ca84a60..7fd1560 100644
      if (req_pending && (req_valid !== 1'b1 || req_index !== req_held))
        fail("request changed or withdrawn before req_ready");
      req_pending = req_valid === 1'b1 && req_ready !== 1'b1;
-@@ -322,8 +475,20 @@ module vffn_tb;
+@@ -322,8 +484,20 @@ module vffn_tb;
          bubble_used = 0;
        end
      end
@@ -654,7 +663,7 @@ index ca84a60..7fd1560 100644
  
      // nothing may move while idle
      if (idle_watch && outputs() !== idle_outputs)
-@@ -343,10 +508,14 @@ module vffn_tb;
+@@ -343,10 +517,14 @@ module vffn_tb;
      act_beat_t a;
      packet_t p;
      logic [255:0] junk;
@@ -669,7 +678,7 @@ index ca84a60..7fd1560 100644
          act_tdata <= junk[63:0];
          act_tuser <= junk[64];
          act_tlast <= junk[65];
-@@ -372,7 +541,7 @@ module vffn_tb;
+@@ -372,7 +550,7 @@ module vffn_tb;
        act_index++;
        act_on = 0;
      end
@@ -678,7 +687,7 @@ index ca84a60..7fd1560 100644
          traffic.percent(current.valid_percent)) begin
        a = current.act[act_index];
        act_tdata <= a.data;
-@@ -432,7 +601,10 @@ module vffn_tb;
+@@ -432,7 +610,10 @@ module vffn_tb;
      end
      row_tvalid <= row_on;
  
@@ -690,7 +699,7 @@ index ca84a60..7fd1560 100644
      if (!stall_done && res_token == current.stall_token && res_beat >= current.stall_beat) begin
        stall_left = current.stall_cycles;
        stall_done = 1;
-@@ -475,7 +647,7 @@ module vffn_tb;
+@@ -475,7 +656,7 @@ module vffn_tb;
          live = 1;
        end
      end else if (live) begin
@@ -699,15 +708,18 @@ index ca84a60..7fd1560 100644
      end
  
      drive(act_hs, wgt_hs, row_hs);
-@@ -548,6 +720,36 @@ module vffn_tb;
+@@ -548,6 +729,45 @@ module vffn_tb;
      $display("FIGURE cycles_per_group %0d.%0d", tenths / 10, tenths % 10);
    endfunction
  
 +  // Request spacing under the row cap, from the first request of a token's second group to its last,
-+  // beside the spacing that two slots give: one survivor per (latency + SLOT_LIFE) / 2 cycles.
++  // beside the spacing that two slots give: one survivor per half a slot life. The two slots' requests
++  // alternate between a short and a long spacing, so the span holds whole pairs of them.
 +  function automatic void report_cap_spacing();
 +    int token;
 +    int latency;
++    int fetch;
++    int slot_life;
 +    int taken[$];
 +    int per_group;
 +    int span;
@@ -721,14 +733,20 @@ index ca84a60..7fd1560 100644
 +          taken.push_back(k);
 +      per_group = taken.size() / (int'(current.tokens[token].cfg.groups) + 1);
 +      span = taken.size() - 1 - per_group;
-+      if (per_group == 0 || span <= 0 || taken[taken.size() - 1] >= request_cycle.size()) begin
++      span -= span % 2;
++      if (per_group == 0 || span <= 0 || taken[per_group + span] >= request_cycle.size()) begin
 +        fail($sformatf("no request spacing for token %0d", token));
 +        continue;
 +      end
-+      tenths = ((request_cycle[taken[taken.size() - 1]] - request_cycle[taken[per_group]]) * 10 * per_group
++      tenths = ((request_cycle[taken[per_group + span]] - request_cycle[taken[per_group]]) * 10 * per_group
 +                + span / 2) / span;
 +      $display("FIGURE capped_cycles_per_group_l%0d %0d.%0d", latency, tenths / 10, tenths % 10);
-+      tenths = per_group * (latency + SLOT_LIFE) * 5;
++
++      // The fabric model takes a row's first beat one edge after the handshake at the earliest.
++      fetch = latency > 1 ? latency : 1;
++      slot_life = REQUEST_CYCLES + fetch + ROW_CYCLES + STATUS_CYCLES + UP_TAIL_CYCLES + HANDOFF_CYCLES
++                  + DOWN_PASS_CYCLES + FREE_CYCLES + RAISE_CYCLES;
++      tenths = per_group * slot_life * 5;
 +      $display("FIGURE capped_derived_cycles_per_group_l%0d %0d.%0d", latency, tenths / 10, tenths % 10);
 +    end
 +  endfunction
@@ -736,7 +754,7 @@ index ca84a60..7fd1560 100644
    initial begin
      clk = 0;
      rst_n = 1;
-@@ -602,7 +804,7 @@ module vffn_tb;
+@@ -602,7 +822,7 @@ module vffn_tb;
      if (!$value$plusargs("period_ns=%f", period_ns))
        period_ns = 1.0;
      traffic = new(seed + 1000);
@@ -745,7 +763,7 @@ index ca84a60..7fd1560 100644
      if (epochs.size() == 0) begin
        $display("BENCH FAIL unknown test %s", test);
        $fatal(1, "unknown test %s", test);
-@@ -625,6 +827,7 @@ module vffn_tb;
+@@ -625,6 +845,7 @@ module vffn_tb;
        wait_live();
        if (i + 1 < epochs.size()) begin
          wait_reset_point(epochs[i]);
@@ -753,7 +771,7 @@ index ca84a60..7fd1560 100644
          apply_reset(epochs[i + 1], 16);
        end else begin
          wait_finished();
-@@ -646,6 +849,8 @@ module vffn_tb;
+@@ -646,6 +867,8 @@ module vffn_tb;
  
      if (test == "workload")
        report_throughput();

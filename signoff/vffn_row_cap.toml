@@ -155,15 +155,15 @@ built = "build/eco/handoff/vffn_spares.csv"
 # cap off comes from the locked limits.
 [[goal]]
 figure = "bench_capped_cycles_per_group_l0"
-max = 1040
+max = 1120
 
 [[goal]]
 figure = "bench_capped_cycles_per_group_l100"
-max = 1440
+max = 1516
 
 [[goal]]
 figure = "bench_capped_cycles_per_group_l200"
-max = 1840
+max = 1916
 
 # FAULTS
 
