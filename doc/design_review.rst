@@ -11,7 +11,8 @@ needed RTL changes: the up engine's per-survivor flag register was removed, and 
 handshake registers of three units got a clock gate of their own. The plan of release 1.2,
 a row-request cap built as a metal-only change on the spare cells of release 1.1, was read
 against the 1.1 RTL, bench, flow and sign-off configuration, and five more cases were
-found (E-1 to E-5).
+found (E-1 to E-5). Release 1.2.1 puts the same layout into the form that the statement
+of work asks of an ECO (E-6).
 
 .. list-table::
    :header-rows: 1
@@ -192,7 +193,7 @@ found (E-1 to E-5).
      - The model takes the reserved bits of a configuration beat from filler, and
        ``arith`` sends an all-ones beat, so under 1.2 about half the configuration beats
        of ``workload``, ``density10`` and ``random`` would set ``row_cap``. A capped
-       token at 8 survivors a group takes 1,120 to 1,640 cycles a group, over the limit
+       token at 8 survivors a group takes 1,196 to 1,716 cycles a group, over the limit
        of 1,040.
      - serious
      - ``row_cap`` is a field of the model, held at 0 in all existing traffic and in the
@@ -219,7 +220,8 @@ found (E-1 to E-5).
        eco/row_cap.patch taken back. The hashes of its RTL, final DEF and GDS, taken once
        from the release build of ef1d802, are committed and compared with every build.
        Sign-off's files name the output of the metal-only change.
-     - ``make check-base-rtl`` (CI), sign-off ``rebuilt``, run R10
+     - sign-off ``rebuilt``, run R10; since release 1.2.1 the frozen design is built
+       from rtl/ as it stands (E-6)
    * - E-4
      - The grid uses M1 and M2 rails and V1 to V8 stacks, so a frozen list of every layer
        that the change should leave alone cannot be named in advance, and the router
@@ -237,3 +239,19 @@ found (E-1 to E-5).
      - The windows that the changed nets and the spares in use touch are listed, and
        draws are added until each is checked.
      - ``make drc-draws``, run R10
+   * - E-6
+     - The statement of work asks that an ECO leave the frozen design's RTL and scripts in
+       place, bring its RTL and test changes as patches that make applies to copies, and
+       have a sign-off configuration of its own. Release 1.2 held the changed RTL and
+       bench in rtl/ and tb/, derived 1.1 by reversing the patch, and signed off the
+       change with the frozen design's configuration, so the frozen design could not be
+       signed off on its own and a stale patch went unnoticed until the layout.
+     - serious
+     - rtl/, tb/, design.json and constraints/ hold release 1.1. The RTL and bench
+       changes are eco/row_cap.patch and eco/row_cap_tb.patch, applied to copies in
+       build/eco. signoff/vffn.toml signs off the frozen design as in 1.1, and
+       signoff/vffn_row_cap.toml signs off the change with the same limits, the frozen
+       table against the 1.1 layout, the patched RTL for equivalence, the capped spacing
+       as goals and faults of its own.
+     - ``make check-eco-patches`` (CI, also on an altered patch), ``make eco-bench``
+       (CI), both configurations in ``make release``, run R12

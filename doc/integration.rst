@@ -5,15 +5,21 @@ Integration notes
 each FFN slice of the compute cluster. It runs on one clock at 1.0 GHz, takes its supplies
 on M9 straps and has its signal pins on the north, east and south edges. These notes give
 what the cluster needs to place, time, power and test it. What is seen at the ports is in
-the interface note. The figures here are those of release 1.2 (commit 03937ca), a
-metal-only change of release 1.1 (commit ef1d802, run R09), as built and signed off in
-runs R10 and R11, which give the same layout.
+the interface note. The figures here are those of release 1.2.1 (run R12), the layout of
+release 1.2 (commit 03937ca, runs R10 and R11), a metal-only change of release 1.1
+(commit ef1d802, run R09). Release 1.2.1 keeps that layout byte for byte and holds the
+repository in the form of an ECO: the frozen design of release 1.1 in place, and the
+change in eco/.
 
 Hand-off views
 --------------
 
-``make`` writes the views into ``build/handoff/`` from the final layout and then reads
-every one of them back (``make check-views``).
+The views of release 1.2.1, which a chip takes, come from the change's final layout:
+``make eco-handoff`` writes them into ``build/eco/handoff/`` and ``make eco-check-views``
+reads every one of them back. ``make handoff`` and ``make check-views`` do the same for
+the frozen design of release 1.1 in ``build/handoff/``. The two sets differ only in the
+netlist, the parasitics, the GDS, the timing models (the ``req_ready`` arc, under 1 ps)
+and the spare map. The abstract is one file for both.
 
 .. list-table::
    :header-rows: 1
@@ -84,9 +90,12 @@ We made the views as follows:
   ``fakeram7_128x64``, ``fakeram_256x64`` and ``fakeregfile_128x64``, because the kit's
   memories have no layout, and the chip's merge must take them as black boxes too.
 - The first line of the abstract, the timing models and the SDC files names the scripts
-  and make target that wrote them. ``views/`` holds copies of the abstract and the three timing models, which
-  ``make views-commit`` refreshes from ``build/handoff/``. Sign-off's rebuilt check
-  compares them with every new build.
+  and make target that wrote them. ``views/`` holds copies of the frozen design's
+  abstract, timing models and spare map, which ``make views-commit`` refreshes from
+  ``build/handoff/``, and ``eco/views/`` those of the timing models and spare map of
+  release 1.2.1 (``make eco-views-commit``). The change writes its own abstract, checks
+  that it equals the frozen one but for its first line, and keeps the frozen file.
+  Sign-off's rebuilt check compares the committed copies with every new build.
 
 ``make check-views`` reads each corner in a router session of its own. The abstract and
 the timing model are read beside the platform's files, the netlist is linked against
@@ -193,8 +202,8 @@ Pins sit on the die edge, at y = 109.08 um on the north edge, x = 174.58 um on t
 edge and y = 0 on the south edge. The table gives the span of each group along its edge.
 Buses alternate between their two layers bit by bit. The outline, the signal pins and
 their order along each edge are those of release 1.0. Release 1.1 kept them, and
-sign-off's frozen check holds release 1.2 to the layout of release 1.1, so they are
-unchanged. The abstract of release 1.2, supply straps included, equals that of release
+sign-off's frozen check holds release 1.2.1 to the layout of release 1.1, so they are
+unchanged. The abstract of release 1.2.1, supply straps included, equals that of release
 1.1 byte for byte.
 
 .. list-table::
@@ -270,8 +279,8 @@ bypassed and ``rst_n`` drives the internal reset directly.
 Row request cap
 ---------------
 
-Release 1.2 makes configuration bit 37 the field ``row_cap``. At 0, its reset value, the
-block keeps up to four row requests outstanding, as release 1.1 did. At 1 it keeps at
+Release 1.2, and 1.2.1 with it, makes configuration bit 37 the field ``row_cap``. At 0,
+its reset value, the block keeps up to four row requests outstanding, as release 1.1 did. At 1 it keeps at
 most two. The cap is meant for a memory fabric with return buffers for fewer than four
 rows per unit, and such a fabric must still serve two requests of each unit at once.
 
@@ -287,11 +296,12 @@ rows per unit, and such a fabric must still serve two requests of each unit at o
 - Results are the same with either value. Only the rate changes.
 
 The cap costs rate at every fabric latency, because each row holds its slot for the
-fetch latency plus about 260 cycles and only two slots are in use. At 100 cycles of
-latency the block sustains about 5.7 survivors a group (17.8%) instead of 8 (25%), and
-even with no latency it does not meet the 1,040 cycles a group at 25% density. The
-specification's Throughput section gives the rate for latencies of 0 to 250 cycles. A
-fabric that can return four rows per unit should leave the bit at 0.
+fetch latency plus 279 cycles and only two slots are in use. At 100 cycles of latency
+the block sustains about 5.4 survivors a group (16.9%) instead of 8 (25%), and even at
+the shortest latency it does not meet the 1,040 cycles a group at 25% density. The
+specification's Throughput section derives the slot life and gives the rate for
+latencies of 1 to 250 cycles. A fabric that can return four rows per unit should leave
+the bit at 0. With four slots the full rate holds up to 233 cycles of latency.
 
 A vector unit built for release 1.1 may fill the reserved bits of its configuration beats
 with junk, which that release ignored. Under release 1.2 it caps the block whenever bit 37
@@ -501,19 +511,27 @@ uses them as follows:
    scan flop has only an inverted output, so a spare inverter restores the polarity
    where the fix needs it.
 3. Only the changed nets are rerouted on the final database, and the change is signed off
-   with a ``[frozen]`` table that keeps the base layers.
+   with a configuration of its own whose ``[frozen]`` table keeps the base layers, as
+   release 1.2.1 does.
 
-Metal-only change of release 1.2
---------------------------------
+Metal-only change of release 1.2.1
+----------------------------------
 
-Release 1.2 builds ``row_cap`` from spare cells of release 1.1 and changes only wires and
-vias. Every cell of release 1.1 stays where it was, with its size, and no filler, tap or
-supply shape moved. A chip that has built release 1.1 can respin the masks below and keep
-the rest.
+Release 1.2 built ``row_cap`` from spare cells of release 1.1 and changed only wires and
+vias, and release 1.2.1 is that layout byte for byte. Every cell of release 1.1 stays
+where it was, with its size, and no filler, tap or supply shape moved. A chip that has
+built release 1.1 can respin the masks below and keep the rest.
 
-- Base: the routed layout of release 1.1. ``make`` rebuilds it from the 1.1 RTL, which is
-  rtl/ with ``eco/row_cap.patch`` taken back, and checks the hashes of its RTL, final DEF
-  and GDS against those of the release build (``eco/base_release_1_1.sha256``).
+- Frozen design: rtl/, tb/, design.json, constraints/ and the flow are those of release
+  1.1, and ``make gds`` rebuilds its routed layout into ``build/final/``. Its hashes (RTL,
+  final DEF and GDS) must equal those of the release build (``eco/base_release_1_1.sha256``),
+  and both sign-off configurations check them. ``signoff/vffn.toml`` signs it off as
+  release 1.1.
+- Change: ``eco/row_cap.patch`` and ``eco/row_cap_tb.patch`` are applied to copies of rtl/
+  and tb/ in ``build/eco/``, which the change's bench checks, mutants, coverage and
+  equivalence read. The layout change is the scripted stage of ``eco/eco.mk`` on the
+  frozen database, into ``build/eco/final/``, and ``signoff/vffn_row_cap.toml`` signs it
+  off with the same limits and a frozen table against the release 1.1 layout.
 - Change list: ``eco/changes.csv`` gives each moved pin with its old and new net and the
   function it serves. All eight spares come from one cluster, ``spare_23``, which sits
   between the activation input register and the request gate, within 10 um of both.
@@ -532,6 +550,7 @@ the rest.
 - Masks that change, from a DEF diff of base and change: M1, V1, M2, V2, M3, V3, M4, V4 and
   M5. M1 changes only by the landing pads of new V1 vias on the spare pins.
 
-``vffn_spares.csv`` marks the eight spares in use with their function. A later change
+The spare map of release 1.2.1 (``eco/views/vffn_spares.csv``) marks the eight spares in
+use with their function. A later change
 takes its spares from the other 46 clusters, or from the five cells of ``spare_23`` left
 free (two NAND2, the buffer, the XOR2 and the full adder).
