@@ -38,7 +38,8 @@ def make_copy(rtl, folder, mutant=None):
     shutil.copytree(rtl, folder / "rtl")
     if mutant is None:
         return None
-    target = folder / "rtl" / pathlib.Path(mutant["file"]).relative_to(rtl)
+    # The list names files as in the RTL tree, of which the --rtl folder is a copy.
+    target = folder / "rtl" / pathlib.Path(mutant["file"]).relative_to("rtl")
     source = target.read_text()
     count = source.count(mutant["text"])
     if count != 1:
