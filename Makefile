@@ -147,7 +147,7 @@ BUILT = synth gds handoff check-views base-hashes eco-synth eco-plan eco-gds eco
 define signoff_both
 $(MAKE) $(OWN_CHECKS)
 $(MAKE) $(OWN_CHECKS) ECO=row_cap
-@set -o pipefail; status=0; \
+@mkdir -p $(dir $(2)) $(dir $(3)); set -o pipefail; status=0; \
 $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(1) --out $(2) 2>&1 | tee $(2).log || status=1; \
 $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(1) --out $(3) 2>&1 | tee $(3).log || status=1; \
 grep -h '^SIGNOFF' $(2).log $(3).log; \
