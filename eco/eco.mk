@@ -18,7 +18,7 @@ FROZEN_HASHES = eco/base_release_1_1.sha256
 .PHONY: eco-all eco-rtl check-eco-patches eco-synth eco-equiv-synth base-hashes eco-plan eco-final eco-gds \
   eco-handoff eco-check-views eco-picture eco-bench eco-views-commit equiv-final
 
-eco-all: eco-handoff eco-check-views eco-picture eco-equiv-synth base-hashes eco-plan
+eco-all: eco-handoff eco-check-views eco-picture eco-equiv-synth equiv-final base-hashes eco-plan
 
 # PATCHED COPIES
 # A patch must apply exactly as written: an offset, fuzz or a rejected hunk fails it.
@@ -165,14 +165,23 @@ build/signoff/eco_bench.pass: build/signoff/eco_bench.sha
 	@touch $@
 
 # EQUIVALENCE OF THE CHANGED NETLIST
-# A listed miss: the checker finds no relation between the registers of the changed
-# netlist and those of the patched RTL within its budget, so it is left out of make and
-# of the release, and sign-off's equiv and rtl checks stand for it.
+# The changed netlist against the patched RTL, with the synthesis stages of that RTL as
+# hints. The checker relates registers through those stages, and a spare flop keeps its
+# spare's name, so the proof runs on a copy in which each used spare flop carries the name
+# that synthesis gives the register of eco/registers.csv. Without it the checker finds no
+# relation between the registers. ECO_EQUIV_NETLIST may name another netlist.
+ECO_REGISTERS = eco/registers.csv
+ECO_EQUIV_NETLIST ?= $(ECO_FINAL_DIR)/vffn.v
+
 equiv-final: $(ECO_DIR)/equiv/final/pass
 
 $(eval $(call content_stamp,$(ECO_DIR)/equiv/final/inputs.sha,\
-  $(ECO_FINAL_DIR)/vffn.v $(ECO_RTL) $(EQUIV_PLACE_JOB) tools/tools.mk scripts/drop_ports.py,$(TOOL_VERSIONS)))
+  $(ECO_EQUIV_NETLIST) $(ECO_NETLIST) $(ECO_RTL) $(ECO_REGISTERS) scripts/eco_register_names.py $(EQUIV_PLACE_JOB) \
+  tools/tools.mk scripts/drop_ports.py,$(TOOL_VERSIONS)))
 
 $(ECO_DIR)/equiv/final/pass: $(ECO_DIR)/equiv/final/inputs.sha
-	$(call prove_equal,$(ECO_DIR)/equiv/final/job,$(ECO_FINAL_DIR)/vffn.v,$(EQUIV_PLACE_JOB),scan_out,$(ECO_RTL),$(SYNTH_DIR))
+	@rm -f $@
+	python3 scripts/eco_register_names.py --netlist $(ECO_EQUIV_NETLIST) --synth $(ECO_NETLIST) \
+	  --registers $(ECO_REGISTERS) --output $(ECO_DIR)/equiv/final/named.v
+	$(call prove_equal,$(ECO_DIR)/equiv/final/job,$(ECO_DIR)/equiv/final/named.v,$(EQUIV_PLACE_JOB),scan_out,$(ECO_RTL),$(ECO_SYNTH_DIR))
 	@touch $@
