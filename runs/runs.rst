@@ -131,3 +131,14 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 6,096.3
      - r11_release_1_2_bench.rst
+   * - R12
+     - release 1.1 frozen design, row cap in eco/
+     - ``make release`` from a fresh clone of f2bd1b6: both configurations, the frozen
+       design and the row cap, SIGNOFF PASS at the release bars on the layout of R11
+     - +51.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 6,096.3
+     - r12_release_1_2_1.rst
