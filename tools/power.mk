@@ -14,7 +14,7 @@ POWER_SPEF ?= $(POWER_FINAL)/vffn.spef
 POWER_SDC ?= constraints/func.sdc
 POWER_DIR ?= build/power
 POWER_RUNS = workload density10 idle
-POWER_PERIOD_NS = 1
+POWER_PERIOD_NS ?= 1
 
 .PHONY: power power-inputs $(addprefix power-sim-,$(POWER_RUNS))
 

@@ -95,6 +95,7 @@ xprop-gates: xprop-synth xprop-final
 ENGINE_TB ?= tb
 ENGINE_RTL ?= $(sort $(wildcard rtl/*.sv))
 ENGINE_RUNS ?= $(ENGINE_TB)/runs.txt
+ENGINE_PERIOD_NS ?= 1
 ENGINE_DIR = $(CHECK_DIR)/engine_checks
 ENGINE_FILES = $(ENGINE_TB)/vffn_model.sv $(ENGINE_TB)/vffn_scenarios.sv $(ENGINE_TB)/vffn_tb.sv $(ENGINE_RTL) \
   $(sort $(wildcard models/*.sv)) tests/engine_checks.sv
@@ -107,7 +108,7 @@ engine-checks:
 	  name=$$(echo "$$args" | sed 's/+//g; s/ /,/g'); \
 	  log=$(ENGINE_DIR)/$$name.log; \
 	  $(SIM) sim --top vffn_tb --top engine_checks --seed 1 --threads 1 --build-threads 2 \
-	    $(ENGINE_FILES) $$args +period_ns=1 < /dev/null > $$log 2>&1; \
+	    $(ENGINE_FILES) $$args +period_ns=$(ENGINE_PERIOD_NS) < /dev/null > $$log 2>&1; \
 	  status=$$?; \
 	  grep -E '^engine checks' $$log | sed -e "s/^/$$name: /"; \
 	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && grep -qx 'ENGINE CHECKS PASS' $$log \
