@@ -3,11 +3,38 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all ci signoff release views-commit drc-draws synth synth-lanes4 equiv-synth equiv-place early bench clean FORCE
 
-RTL = $(sort $(wildcard rtl/*.sv))
-FUNC_SDC = constraints/func.sdc
-SDC_FILES = $(sort $(wildcard constraints/*.sdc))
-SIGNOFF_CONFIG = signoff/vffn.toml
-SIGNOFF_INPUTS = $(SIGNOFF_CONFIG) signoff/vffn.limits.toml design.json
+# CONTENT STAMPS
+# A stage depends on its stamp, which is rewritten only when the hash of the inputs'
+# contents (and of the words given) changes, so dates alone never rerun a stage.
+# $(1) stamp file, $(2) input files, $(3) further words such as versions or parameters
+STAMP = scripts/stamp.sh
+define content_stamp
+$(1): $(2) FORCE
+	@$$(STAMP) $$@ $(2) -- $(3)
+endef
+
+BASE_RTL = $(sort $(wildcard rtl/*.sv))
+BASE_TB = $(sort $(wildcard tb/*))
+
+# THE SPEED GRADE
+# GRADE=1250 points synthesis, layout, equivalence, the bench and sign-off checks and the
+# project's own checks at release 1.3, the block at 1.25 GHz, whose copies, settings and
+# build folder grade_1250/grade.mk names. Without it they serve the frozen design.
+GRADE ?=
+ifeq ($(GRADE),1250)
+include grade_1250/grade.mk
+else ifneq ($(GRADE),)
+$(error GRADE=$(GRADE) names no speed grade, only 1250)
+endif
+
+RTL ?= $(BASE_RTL)
+FUNC_SDC ?= constraints/func.sdc
+SDC_FILES ?= $(sort $(wildcard constraints/*.sdc))
+SIGNOFF_CONFIG ?= signoff/vffn.toml
+SIGNOFF_INPUTS ?= $(SIGNOFF_CONFIG) signoff/vffn.limits.toml design.json
+SIGNOFF_WORK ?= build/signoff
+EQUIV_DIR ?= build/equiv
+BENCH_FILES ?= $(wildcard tb/* models/*)
 
 # THE CHANGE OF ECO/
 # The frozen design (release 1.1) is built from rtl/, tb/ and the flow as they stand.
@@ -16,8 +43,8 @@ SIGNOFF_INPUTS = $(SIGNOFF_CONFIG) signoff/vffn.limits.toml design.json
 # own measurements and checks at the change instead of the frozen design.
 ECO ?=
 ECO_DIR = build/eco
-ECO_RTL = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL))
-ECO_TB = $(patsubst tb/%,$(ECO_DIR)/tb/%,$(sort $(wildcard tb/*)))
+ECO_RTL = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(BASE_RTL))
+ECO_TB = $(patsubst tb/%,$(ECO_DIR)/tb/%,$(BASE_TB))
 ECO_FINAL_DIR = $(ECO_DIR)/final
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_CHANGES = eco/changes.csv
@@ -49,18 +76,9 @@ include tools/sim_checks.mk
 include tools/power.mk
 -include tools/sim.mk
 
-# CONTENT STAMPS
-# A stage depends on its stamp, which is rewritten only when the hash of the inputs'
-# contents (and of the words given) changes, so dates alone never rerun a stage.
-# $(1) stamp file, $(2) input files, $(3) further words such as versions or parameters
-STAMP = scripts/stamp.sh
-define content_stamp
-$(1): $(2) FORCE
-	@$$(STAMP) $$@ $(2) -- $(3)
-endef
 
 # SYNTHESIS
-SYNTH_DIR = build/synth
+SYNTH_DIR ?= build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/vffn.v
 SYNTH_INPUTS = $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 
@@ -93,32 +111,32 @@ $(SYNTH_DIR)/lanes4/vffn.v: $(SYNTH_DIR)/lanes4/inputs.sha | $(SYNTH_NETLIST)
 	$(call synthesize,$(SYNTH_DIR)/lanes4,SPARSE_LANES=4)
 
 # EQUIVALENCE
-equiv-synth: build/equiv/synth/pass
+equiv-synth: $(EQUIV_DIR)/synth/pass
 
-$(eval $(call content_stamp,build/equiv/synth/inputs.sha,\
+$(eval $(call content_stamp,$(EQUIV_DIR)/synth/inputs.sha,\
   $(SYNTH_NETLIST) $(RTL) $(EQUIV_SYNTH_JOB) tools/tools.mk,$(TOOL_VERSIONS)))
 
-build/equiv/synth/pass: build/equiv/synth/inputs.sha
-	$(call prove_equal,build/equiv/synth/job,$(SYNTH_NETLIST),$(EQUIV_SYNTH_JOB))
+$(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.sha
+	$(call prove_equal,$(EQUIV_DIR)/synth/job,$(SYNTH_NETLIST),$(EQUIV_SYNTH_JOB))
 	@touch $@
 
 # Scan adds the chain outputs, which the reference lacks, and scan_en is held at 0.
-equiv-place: build/equiv/place/pass
+equiv-place: $(EQUIV_DIR)/place/pass
 
-$(eval $(call content_stamp,build/equiv/place/inputs.sha,\
+$(eval $(call content_stamp,$(EQUIV_DIR)/place/inputs.sha,\
   $(PLACE_NETLIST) $(SYNTH_NETLIST) $(RTL) $(EQUIV_PLACE_JOB) tools/tools.mk scripts/drop_ports.py,\
   $(TOOL_VERSIONS)))
 
-build/equiv/place/pass: build/equiv/place/inputs.sha
-	$(call prove_equal,build/equiv/place/job,$(PLACE_NETLIST),$(EQUIV_PLACE_JOB),scan_out)
+$(EQUIV_DIR)/place/pass: $(EQUIV_DIR)/place/inputs.sha
+	$(call prove_equal,$(EQUIV_DIR)/place/job,$(PLACE_NETLIST),$(EQUIV_PLACE_JOB),scan_out)
 	@touch $@
 
 # SIGN-OFF
-early: build/signoff/early.pass
+early: $(SIGNOFF_WORK)/early.pass
 
-$(eval $(call content_stamp,build/signoff/early.sha,$(PLACE_DEF) $(SDC_FILES) $(SIGNOFF_INPUTS)))
+$(eval $(call content_stamp,$(SIGNOFF_WORK)/early.sha,$(PLACE_DEF) $(SDC_FILES) $(SIGNOFF_INPUTS)))
 
-build/signoff/early.pass: build/signoff/early.sha
+$(SIGNOFF_WORK)/early.pass: $(SIGNOFF_WORK)/early.sha
 	@rm -f $@
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DEF)
 	@touch $@
@@ -126,14 +144,14 @@ build/signoff/early.pass: build/signoff/early.sha
 # Mutants and coverage run with the bench checks on every landing.
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
-bench: build/signoff/bench.pass
+bench: $(SIGNOFF_WORK)/bench.pass
 
-$(eval $(call content_stamp,build/signoff/bench.sha,\
-  $(RTL) $(wildcard tb/* models/*) $(SIGNOFF_INPUTS),$(BENCH_CHECKS)))
+$(eval $(call content_stamp,$(SIGNOFF_WORK)/bench.sha,\
+  $(RTL) $(BENCH_FILES) $(SIGNOFF_INPUTS),$(BENCH_CHECKS)))
 
-build/signoff/bench.pass: build/signoff/bench.sha
+$(SIGNOFF_WORK)/bench.pass: $(SIGNOFF_WORK)/bench.sha
 	@rm -f $@
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(SIGNOFF_WORK)/bench
 	@touch $@
 
 # SIGN-OFF OF BOTH RELEASES
@@ -194,7 +212,7 @@ drc-draws: eco-gds
 include eco/eco.mk
 
 clean:
-	rm -rf $(SYNTH_DIR) $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_SYNTH_DIR) build/equiv build/signoff/early.* \
-	  build/signoff/bench.* build/signoff/eco_bench.*
+	rm -rf $(SYNTH_DIR) $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_SYNTH_DIR) build/equiv $(SIGNOFF_WORK)/early.* \
+	  $(SIGNOFF_WORK)/bench.* build/signoff/eco_bench.*
 
 FORCE:

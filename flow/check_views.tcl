@@ -62,7 +62,9 @@ foreach {name pins} [list "vffn_$process.lib" $liberty_pins "vffn.v" $ports] {
 
 # CONSTRAINTS
 # Linking again clears the constraints of the mode before, with a warning.
-set periods {func 1000 shift 5000}
+# The func period is the build's (FUNC_PERIOD, 1000 ps for the 1.0 GHz releases).
+set func_period [expr {[info exists ::env(FUNC_PERIOD)] ? $::env(FUNC_PERIOD) : 1000}]
+set periods [list func $func_period shift 5000]
 foreach mode {func shift} {
   if {$mode ne "func"} {
     link_design vffn

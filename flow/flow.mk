@@ -4,6 +4,13 @@ FLOW_SDC ?= constraints/func.sdc
 FLOW_BUILD ?= build
 PLACE_DENSITY ?= 0.6
 CELL_AREA ?=
+# The floorplan check measures utilization with CELL_AREA unless this names another area
+# or none, in which case it takes the netlist's.
+FLOORPLAN_CHECK_AREA ?= $(CELL_AREA)
+# Folder of the mode SDC files that the hand-off views take
+MODE_SDC_DIR ?= constraints
+# Period of the func mode in ps, which the view check expects in the mode's SDC
+VIEW_FUNC_PERIOD ?= 1000
 
 FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
 SCAN_DIR = $(FLOW_BUILD)/scan
@@ -14,7 +21,7 @@ PLACE_NETLIST = $(PLACE_DIR)/vffn.v
 PLACE_DEF = $(PLACE_DIR)/vffn.def
 FLOW_SETUP = flow/setup.tcl
 FLOW_CORNERS = flow/corners.tcl
-TIMING_SDC = $(FLOW_SDC) constraints/vffn.sdc
+TIMING_SDC = $(FLOW_SDC) $(dir $(FLOW_SDC))vffn.sdc
 
 export PLATFORM_DIR THREADS
 
@@ -81,7 +88,7 @@ $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DIR)/vffn.odb
 check-floorplan: $(PLACE_DIR)/vffn.odb
 	python3 flow/check_floorplan.py --platform $(PLATFORM_DIR) \
 	  --floorplan $(FLOORPLAN_DIR)/vffn.def --placed $(PLACE_DEF) \
-	  --chains $(SCAN_DIR)/stitched.chains.rpt $(if $(CELL_AREA),--cell-area $(CELL_AREA))
+	  --chains $(SCAN_DIR)/stitched.chains.rpt $(if $(FLOORPLAN_CHECK_AREA),--cell-area $(FLOORPLAN_CHECK_AREA))
 
 # PICTURE
 picture: $(FLOW_BUILD)/final/vffn.png
@@ -251,7 +258,7 @@ define handoff_stage
 $$(eval $$(call content_stamp,$(3)/inputs.sha,\
   $(1)/vffn.odb $(1)/vffn.v $(1)/vffn.spef $(1)/vffn.gds flow/views.tcl flow/pin_cutouts.tcl \
   flow/mode_sdc.tcl $(1)/vffn.def scripts/spare_map.py $(7) $(8) \
-  $$(FLOW_CORNERS) $$(TIMING_SDC) $$(foreach mode,$$(VIEW_MODES),constraints/$$(mode).sdc),$(4) $(5)))
+  $$(FLOW_CORNERS) $$(TIMING_SDC) $$(foreach mode,$$(VIEW_MODES),$$(MODE_SDC_DIR)/$$(mode).sdc),$(4) $(5)))
 
 $$(addprefix $(2)/,$$(VIEW_FILES)) &: $(3)/inputs.sha
 	@rm -rf $(2) $(3)/logs
@@ -267,7 +274,7 @@ $$(addprefix $(2)/,$$(VIEW_FILES)) &: $(3)/inputs.sha
 	@for mode in $$(VIEW_MODES); do \
 	  log=$(3)/logs/sdc_$$$$mode.log; \
 	  echo "flow/mode_sdc.tcl into $(2)/ for the $$$$mode mode"; \
-	  INPUT_DB=$(1)/vffn.odb SDC=constraints/$$$$mode.sdc OUTPUT=$(2)/vffn_$$$$mode.sdc MAKE_TARGET=$(5) \
+	  INPUT_DB=$(1)/vffn.odb SDC=$$(MODE_SDC_DIR)/$$$$mode.sdc OUTPUT=$(2)/vffn_$$$$mode.sdc MAKE_TARGET=$(5) \
 	    $$(PNR) flow/mode_sdc.tcl > $$$$log 2>&1 \
 	    || { tail -20 $$$$log; echo "flow/mode_sdc.tcl failed, see $$$$log"; exit 1; }; \
 	done
@@ -311,7 +318,7 @@ define check_views
 	@for corner in $(VIEW_CORNERS); do \
 	  for script in check_views check_budgets; do \
 	    log=$(2)/$${script}_$$corner.log; \
-	    CHECK_CORNER=$$corner VIEWS=$(1) WORK=$(2) SDC=$(FLOW_SDC) \
+	    CHECK_CORNER=$$corner VIEWS=$(1) WORK=$(2) SDC=$(FLOW_SDC) FUNC_PERIOD=$(VIEW_FUNC_PERIOD) \
 	      $(PNR) flow/$$script.tcl > $$log 2>&1 \
 	      || { grep -E '^\[ERROR|^Error|^ERROR' $$log | head -5; echo "check-views: flow/$$script.tcl fails at the $$corner corner, see $$log"; exit 1; }; \
 	    if grep -E '^\[WARNING' $$log | grep -v 'ORD-2100'; then \

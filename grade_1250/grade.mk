@@ -1,0 +1,58 @@
+# RELEASE 1.3: SPEED GRADE 1250
+# The block at 1.25 GHz (0.8 ns) in the outline, pins and abstract of release 1.1, with
+# the function of release 1.2.1, laid out afresh from its own netlist. Its RTL is a copy
+# of rtl/ with eco/row_cap.patch and then grade_1250/speed.patch, its bench a copy of tb/
+# with eco/row_cap_tb.patch, both in build/g1250, made again when a source's or a
+# patch's content changes. `make GRADE=1250 TARGET` points every stage and own check of
+# the Makefile at the grade; the frozen design and the row cap keep their own folders.
+GRADE_DIR = grade_1250
+GRADE_BUILD = build/g1250
+GRADE_RTL_PATCHES = eco/row_cap.patch $(GRADE_DIR)/speed.patch
+GRADE_TB_PATCH = eco/row_cap_tb.patch
+GRADE_TB = $(patsubst tb/%,$(GRADE_BUILD)/tb/%,$(BASE_TB))
+
+RTL = $(patsubst rtl/%,$(GRADE_BUILD)/rtl/%,$(BASE_RTL))
+FUNC_SDC = $(GRADE_DIR)/func.sdc
+SDC_FILES = $(sort $(wildcard $(GRADE_DIR)/*.sdc))
+MODE_SDC_DIR = $(GRADE_DIR)
+SIGNOFF_CONFIG = signoff/vffn_1250.toml
+SIGNOFF_INPUTS = $(SIGNOFF_CONFIG) signoff/vffn_1250.limits.toml $(GRADE_DIR)/design.json
+SIGNOFF_WORK = $(GRADE_BUILD)/signoff
+EQUIV_DIR = $(GRADE_BUILD)/equiv
+BENCH_FILES = $(GRADE_TB) $(wildcard models/*)
+
+# LAYOUT SETTINGS
+# The outline is that of release 1.1: the floorplan sizes the core from the netlist cell
+# area that sized release 1.1 (flops at scan-flop area), so rows, sites, macros and pins
+# come out as they were. The floorplan check then measures the grade's own netlist in
+# that core against the 54% start.
+SYNTH_DIR = $(GRADE_BUILD)/synth
+FLOW_BUILD = $(GRADE_BUILD)
+FLOW_SDC = $(FUNC_SDC)
+CELL_AREA = 5504.1
+FLOORPLAN_CHECK_AREA =
+PLACE_DENSITY = 0.6
+VIEW_FUNC_PERIOD = 800
+
+# OWN CHECKS
+CHECK_DIR = $(GRADE_BUILD)/checks
+XPROP_RTL = $(RTL)
+ENGINE_TB = $(GRADE_BUILD)/tb
+ENGINE_RTL = $(RTL)
+ENGINE_PERIOD_NS = 0.8
+POWER_DIR = $(GRADE_BUILD)/power
+POWER_TB = $(GRADE_BUILD)/tb
+POWER_SDC = $(FUNC_SDC)
+POWER_PERIOD_NS = 0.8
+PIN_ACCESS_VIEWS = $(GRADE_DIR)/views
+
+# PATCHED COPIES
+$(eval $(call content_stamp,$(GRADE_BUILD)/copies.sha,$(BASE_RTL) $(BASE_TB) $(GRADE_RTL_PATCHES) $(GRADE_TB_PATCH)))
+
+$(RTL) $(GRADE_TB) &: $(GRADE_BUILD)/copies.sha
+	@rm -rf $(GRADE_BUILD)/rtl $(GRADE_BUILD)/tb
+	@cp -r rtl tb $(GRADE_BUILD)/
+	$(call apply_patch,eco/row_cap.patch,$(GRADE_BUILD))
+	$(call apply_patch,$(GRADE_DIR)/speed.patch,$(GRADE_BUILD))
+	$(call apply_patch,$(GRADE_TB_PATCH),$(GRADE_BUILD))
+	@echo "$(GRADE_RTL_PATCHES) and $(GRADE_TB_PATCH) applied to copies in $(GRADE_BUILD)"
