@@ -81,8 +81,10 @@ set_dont_touch [get_nets scan_en]
 
 # SYNTHESIS
 # The build aims at 85% of the period. At the full period the estimate met the clock with
-# nothing to spare, and global placement of that netlist missed it by about 400 ps.
-set_layout_estimate -figures {aim 0.85}
+# nothing to spare, and global placement of that netlist missed it by about 400 ps. A build
+# may name another share in SYNTH_AIM.
+set aim [expr {[info exists env(SYNTH_AIM)] && $env(SYNTH_AIM) ne "" ? $env(SYNTH_AIM) : 0.85}]
+set_layout_estimate -figures [list aim $aim]
 synthesize -effort high -stages $out_dir/stages
 
 # REPORTS

@@ -8,6 +8,8 @@ EQUIV ?= eqcheck
 EQUIV_SYNTH_JOB = tools/equiv/synth.yaml
 EQUIV_PLACE_JOB = tools/equiv/place.yaml
 SIGNOFF ?= signoff
+# Share of the period that synthesis aims at, if not the script's own
+SYNTH_AIM ?=
 
 # LIBRARIES
 # Slow corner of every Vt, LVT first, since the first library sets the units and holds
@@ -33,7 +35,7 @@ define synthesize
 @echo "synthesis into $(1)"
 @SYNTH_OUT=$(1) SYNTH_RTL="$(or $(3),$(RTL))" SYNTH_SDC=$(FUNC_SDC) \
   SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS)" \
-  SYNTH_PARAMS="$(2)" SYNTH_THREADS=$(THREADS) \
+  SYNTH_PARAMS="$(2)" SYNTH_AIM="$(SYNTH_AIM)" SYNTH_THREADS=$(THREADS) \
   $(SYNTH) tools/synth.tcl > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; echo "synthesis failed, see $(1)/synth.log"; exit 1; }
 endef
