@@ -1,7 +1,8 @@
 SHELL = /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff release views-commit drc-draws synth synth-lanes4 equiv-synth equiv-place early bench clean FORCE
+.PHONY: all ci signoff release views-commit drc-draws synth synth-lanes4 equiv-synth equiv-place equiv-routed early bench \
+  check-patches clean FORCE
 
 # CONTENT STAMPS
 # A stage depends on its stamp, which is rewritten only when the hash of the inputs'
@@ -28,6 +29,7 @@ $(error GRADE=$(GRADE) names no speed grade, only 1250)
 endif
 
 RTL ?= $(BASE_RTL)
+GRADE_PATCH ?= grade_1250/speed.patch
 FUNC_SDC ?= constraints/func.sdc
 SDC_FILES ?= $(sort $(wildcard constraints/*.sdc))
 SIGNOFF_CONFIG ?= signoff/vffn.toml
@@ -87,13 +89,13 @@ SYNTH_INPUTS = $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 PLACE_NETLIST ?= build/place/vffn.v
 PLACE_DEF ?= build/place/vffn.def
 
-all: handoff check-views picture equiv-synth equiv-place early eco-all
+all: handoff check-views picture equiv-synth equiv-place early eco-all grade-all
 
-ci: bench eco-bench check-eco-patches place equiv-place early check-floorplan
+ci: bench eco-bench check-patches place equiv-place early check-floorplan
 
 synth: $(SYNTH_NETLIST)
 
-$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),$(TOOL_VERSIONS)))
+$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),$(TOOL_VERSIONS)$(if $(SYNTH_AIM), aim $(SYNTH_AIM))))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(SYNTH_DIR))
@@ -131,6 +133,18 @@ $(EQUIV_DIR)/place/pass: $(EQUIV_DIR)/place/inputs.sha
 	$(call prove_equal,$(EQUIV_DIR)/place/job,$(PLACE_NETLIST),$(EQUIV_PLACE_JOB),scan_out)
 	@touch $@
 
+# The routed netlist of a full layout, as the placed one. The frozen design's is proved by
+# sign-off's equivalence check, and the grade runs this one too.
+equiv-routed: $(EQUIV_DIR)/routed/pass
+
+$(eval $(call content_stamp,$(EQUIV_DIR)/routed/inputs.sha,\
+  $(FINAL_DIR)/vffn.v $(SYNTH_NETLIST) $(RTL) $(EQUIV_PLACE_JOB) tools/tools.mk scripts/drop_ports.py,\
+  $(TOOL_VERSIONS)))
+
+$(EQUIV_DIR)/routed/pass: $(EQUIV_DIR)/routed/inputs.sha
+	$(call prove_equal,$(EQUIV_DIR)/routed/job,$(FINAL_DIR)/vffn.v,$(EQUIV_PLACE_JOB),scan_out)
+	@touch $@
+
 # SIGN-OFF
 early: $(SIGNOFF_WORK)/early.pass
 
@@ -154,41 +168,75 @@ $(SIGNOFF_WORK)/bench.pass: $(SIGNOFF_WORK)/bench.sha
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(SIGNOFF_WORK)/bench
 	@touch $@
 
-# SIGN-OFF OF BOTH RELEASES
-# The frozen design from synthesis to GDS and the metal-only change on it, the project's
-# own checks on each, then the sign-off command on each configuration, the frozen design
-# first. Only SIGNOFF PASS on both with every own check passing is signed off.
-OWN_CHECKS = clock-report metrics ir-estimate spare-map check-pin-access scan-sim xprop-sim xprop-gates engine-checks power
-BUILT = synth gds handoff check-views base-hashes eco-synth eco-plan eco-gds eco-handoff eco-check-views
+# PATCH CHECK
+# The successor of check-eco-patches, which it runs first: then the row cap and the grade's
+# patch in that order on fresh copies of rtl/ of release 1.1. Each must apply exactly, and
+# the grade's must not be empty. GRADE_PATCH may name another patch.
+check-patches: check-eco-patches
+	@test -s $(GRADE_PATCH) || { echo "PATCHES FAIL: $(GRADE_PATCH) is missing or empty"; exit 1; }
+	@rm -rf $(PATCH_CHECK_DIR)
+	@mkdir -p $(PATCH_CHECK_DIR)
+	@cp -r rtl tb $(PATCH_CHECK_DIR)/
+	$(call apply_patch,$(ECO_RTL_PATCH),$(PATCH_CHECK_DIR))
+	$(call apply_patch,$(GRADE_PATCH),$(PATCH_CHECK_DIR))
+	@echo "PATCHES APPLY: $(ECO_RTL_PATCH) and then $(GRADE_PATCH) to rtl/ of release 1.1"
 
-# $(1) further options, $(2) output folder of the frozen design's run, $(3) that of the change's
-define signoff_both
+# THE SPEED GRADE FROM THE TOP
+# The grade's build and checks run in a make of their own with GRADE=1250, since the same
+# stage rules then serve its folders.
+GRADE_MAKE = $(MAKE) GRADE=1250
+GRADE_BUILT = synth gds handoff check-views check-abstract
+GRADE_CONFIG = signoff/vffn_1250.toml
+
+.PHONY: grade-all grade-built
+
+grade-all:
+	$(GRADE_MAKE) $(GRADE_BUILT) picture equiv-synth equiv-place equiv-routed early
+
+grade-built:
+	$(GRADE_MAKE) $(GRADE_BUILT)
+
+# SIGN-OFF OF THE THREE RELEASES
+# The frozen design from synthesis to GDS, the metal-only change on it and the speed grade,
+# the project's own checks on each, then the sign-off command on each configuration, the
+# frozen design first. Only SIGNOFF PASS on all three with every own check passing is
+# signed off.
+OWN_CHECKS = clock-report metrics ir-estimate spare-map check-pin-access scan-sim xprop-sim xprop-gates engine-checks power
+BUILT = synth gds handoff check-views base-hashes eco-synth eco-plan eco-gds eco-handoff eco-check-views grade-built
+
+# $(1) further options, $(2) output folder of the frozen design's run, $(3) that of the change's,
+# $(4) that of the grade's
+define signoff_all
 $(MAKE) $(OWN_CHECKS)
 $(MAKE) $(OWN_CHECKS) ECO=row_cap
-@mkdir -p $(dir $(2)) $(dir $(3)); set -o pipefail; status=0; \
+$(GRADE_MAKE) $(OWN_CHECKS) equiv-routed
+@mkdir -p $(dir $(2)) $(dir $(3)) $(dir $(4)); set -o pipefail; status=0; \
 $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(1) --out $(2) 2>&1 | tee $(2).log || status=1; \
 $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(1) --out $(3) 2>&1 | tee $(3).log || status=1; \
-grep -h '^SIGNOFF' $(2).log $(3).log; \
+$(SIGNOFF) run $(GRADE_CONFIG) -j $(THREADS) $(1) --out $(4) 2>&1 | tee $(4).log || status=1; \
+grep -h '^SIGNOFF' $(2).log $(3).log $(4).log; \
 exit $$status
 endef
 
 signoff: $(BUILT)
-	$(call signoff_both,,build/signoff/vffn,build/signoff/vffn_row_cap)
+	$(call signoff_all,,build/signoff/vffn,build/signoff/vffn_row_cap,build/signoff/vffn_1250)
 
 # RELEASE
 # The same build and checks, then the sign-off command's release bars, under which
 # nothing may stay open.
 release: $(BUILT)
-	$(call signoff_both,--release,build/signoff/release,build/signoff/release_row_cap)
+	$(call signoff_all,--release,build/signoff/release,build/signoff/release_row_cap,build/signoff/release_1250)
 
 # COMMITTED VIEWS
 # The abstract, timing views and spare map under views/ are copies of the frozen design's
-# hand-off views, which sign-off's rebuilt check compares with each new build.
+# hand-off views, which sign-off's rebuilt check compares with each new build. The grade's
+# go to grade_1250/views.
 COMMITTED_VIEWS = vffn.lef $(foreach process,$(VIEW_PROCESSES),vffn_$(process).lib) vffn_spares.csv
+VIEWS_DIR ?= views
 
 views-commit: check-views
-	@mkdir -p views
-	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS)) $(VIEWS_DIR)/
 
 # DRC DRAWS
 # The drc check runs on a draw of the die's windows. Each seed draws another set on the

@@ -130,13 +130,15 @@ $(CTS_DIR)/vffn.odb: $(CTS_DIR)/inputs.sha
 # GLOBAL ROUTE
 # The stage stops on any overflow unless OVERFLOW_LIMIT is raised for a scratch run.
 OVERFLOW_LIMIT ?= 0
+# Layer and share pairs that replace the global route's adjustment on single layers
+GROUTE_ADJUSTMENTS ?=
 $(eval $(call content_stamp,$(ROUTE_DIR)/groute.sha,\
-  $(CTS_DIR)/vffn.odb flow/groute.tcl $(FLOW_CORNERS) $(TIMING_SDC),$(OVERFLOW_LIMIT)))
+  $(CTS_DIR)/vffn.odb flow/groute.tcl $(FLOW_CORNERS) $(TIMING_SDC),$(OVERFLOW_LIMIT)$(if $(GROUTE_ADJUSTMENTS), $(GROUTE_ADJUSTMENTS))))
 
 $(ROUTE_DIR)/groute.odb: $(ROUTE_DIR)/groute.sha
 	$(call run_stage,flow/groute.tcl,$(ROUTE_DIR)/groute.log,\
 	  INPUT_DB=$(CTS_DIR)/vffn.odb OUTPUT=$(ROUTE_DIR)/groute SDC=$(FLOW_SDC) REPORTS=$(ROUTE_DIR)/reports \
-	  OVERFLOW_LIMIT=$(OVERFLOW_LIMIT))
+	  OVERFLOW_LIMIT=$(OVERFLOW_LIMIT) GROUTE_ADJUSTMENTS="$(GROUTE_ADJUSTMENTS)")
 	@cat $(ROUTE_DIR)/reports/timing.rpt $(ROUTE_DIR)/reports/overflow.rpt
 
 # DETAILED ROUTE

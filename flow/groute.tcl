@@ -45,6 +45,12 @@ proc route_overflow {messages report} {
 set overflow_limit [expr {[info exists ::env(OVERFLOW_LIMIT)] && $::env(OVERFLOW_LIMIT) ne "" ? $::env(OVERFLOW_LIMIT) : 0}]
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+# A build may set other adjustments on single layers, as pairs of layer and share.
+if {[info exists ::env(GROUTE_ADJUSTMENTS)]} {
+  foreach {layer share} $::env(GROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
 sta::redirect_string_begin
 global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 set overflow [route_overflow [sta::redirect_string_end] $reports/overflow.rpt]

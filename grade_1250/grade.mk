@@ -7,7 +7,8 @@
 # the Makefile at the grade; the frozen design and the row cap keep their own folders.
 GRADE_DIR = grade_1250
 GRADE_BUILD = build/g1250
-GRADE_RTL_PATCHES = eco/row_cap.patch $(GRADE_DIR)/speed.patch
+GRADE_PATCH = $(GRADE_DIR)/speed.patch
+GRADE_RTL_PATCHES = eco/row_cap.patch $(GRADE_PATCH)
 GRADE_TB_PATCH = eco/row_cap_tb.patch
 GRADE_TB = $(patsubst tb/%,$(GRADE_BUILD)/tb/%,$(BASE_TB))
 
@@ -32,6 +33,15 @@ FLOW_SDC = $(FUNC_SDC)
 CELL_AREA = 5504.1
 FLOORPLAN_CHECK_AREA =
 PLACE_DENSITY = 0.6
+
+# With the lanes' product and accumulate rebuilt by speed.patch, synthesis no longer needs
+# 15% of the period in reserve, and aims at 95%. At 85% the netlist held 5,697 um2 at
+# scan-flop area, over the 5,651 that the outline allows.
+SYNTH_AIM = 0.95
+
+# One M6 edge at the pins of u_out_acc3 went one track over the 25% reserve of the
+# global route, with free tracks left, so M6 keeps 20%.
+GROUTE_ADJUSTMENTS = M6 0.2
 VIEW_FUNC_PERIOD = 800
 
 # OWN CHECKS
@@ -45,6 +55,7 @@ POWER_TB = $(GRADE_BUILD)/tb
 POWER_SDC = $(FUNC_SDC)
 POWER_PERIOD_NS = 0.8
 PIN_ACCESS_VIEWS = $(GRADE_DIR)/views
+VIEWS_DIR = $(GRADE_DIR)/views
 
 # PATCHED COPIES
 $(eval $(call content_stamp,$(GRADE_BUILD)/copies.sha,$(BASE_RTL) $(BASE_TB) $(GRADE_RTL_PATCHES) $(GRADE_TB_PATCH)))
@@ -53,6 +64,34 @@ $(RTL) $(GRADE_TB) &: $(GRADE_BUILD)/copies.sha
 	@rm -rf $(GRADE_BUILD)/rtl $(GRADE_BUILD)/tb
 	@cp -r rtl tb $(GRADE_BUILD)/
 	$(call apply_patch,eco/row_cap.patch,$(GRADE_BUILD))
-	$(call apply_patch,$(GRADE_DIR)/speed.patch,$(GRADE_BUILD))
+	$(call apply_patch,$(GRADE_PATCH),$(GRADE_BUILD))
 	$(call apply_patch,$(GRADE_TB_PATCH),$(GRADE_BUILD))
 	@echo "$(GRADE_RTL_PATCHES) and $(GRADE_TB_PATCH) applied to copies in $(GRADE_BUILD)"
+
+# ABSTRACT
+# The grade takes the slot of release 1.1, so its abstract must be that of views/ but for
+# the first line, which names the make target that wrote it.
+.PHONY: check-abstract
+
+check-abstract:
+	$(call need_inputs,$@,$(HANDOFF_DIR)/vffn.lef views/vffn.lef)
+	@tail -n +2 $(HANDOFF_DIR)/vffn.lef | cmp -s - <(tail -n +2 views/vffn.lef) \
+	  || { echo "ABSTRACT FAIL: $(HANDOFF_DIR)/vffn.lef is not the abstract of release 1.1 in views/"; exit 1; }
+	@echo "ABSTRACT PASS: $(HANDOFF_DIR)/vffn.lef is that of release 1.1 but for its first line"
+
+# The patched copies alone, for a fault that changes a patch
+.PHONY: grade-rtl
+
+grade-rtl: $(RTL) $(GRADE_TB)
+
+# SPEED MUTANTS
+# Each mutant of a line of speed.patch runs in its own copy of the grade's RTL through the
+# bench runs that reach the lanes' arithmetic, with the row cap's runner, and one that
+# passes them all fails the target.
+SPEED_MUTANTS = tests/cases/speed_mutants.txt
+SPEED_MUTANT_RUNS = +test=arith +test=random +test=short_tokens
+.PHONY: speed-mutants
+
+speed-mutants: $(RTL) $(GRADE_TB)
+	$(MAKE) -s cap-mutants GRADE=1250 CAP_MUTANTS=$(SPEED_MUTANTS) CAP_MUTANT_RTL=$(GRADE_BUILD)/rtl \
+	  CAP_MUTANT_TB=$(GRADE_BUILD)/tb CAP_MUTANT_DIR=$(CHECK_DIR)/speed_mutants CAP_MUTANT_RUNS="$(SPEED_MUTANT_RUNS)"
