@@ -3,7 +3,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 FLOW_BUILD ?= build
 CHECK_DIR ?= build/checks
 
-.PHONY: scan-sim xprop-sim xprop-gates xprop-synth xprop-final engine-checks cap-mutants
+.PHONY: scan-sim xprop-sim xprop-gates xprop-synth xprop-final engine-checks cap-mutants lane-test
 
 # SCAN SHIFT
 # The final netlist is preferred, the placed one serves before routing. Both need the
@@ -137,7 +137,29 @@ CAP_MUTANT_SIM = $(SIM) sim --top vffn_tb --seed 1 --threads 1 --build-threads 1
   $(sort $(wildcard models/*.sv)) \
   {args} $(CAP_MUTANT_ARGS) +period_ns=1
 
+CAP_MUTANT_COMMAND ?= $(CAP_MUTANT_SIM)
+
 cap-mutants:
 	@mkdir -p $(CAP_MUTANT_DIR)
 	@python3 tests/row_cap_mutants.py --mutants $(CAP_MUTANTS) --rtl $(CAP_MUTANT_RTL) --work $(CAP_MUTANT_DIR) \
-	  --jobs $(THREADS) $(addprefix --run ,$(CAP_MUTANT_RUNS)) --command '$(CAP_MUTANT_SIM)'
+	  --jobs $(THREADS) $(addprefix --run ,$(CAP_MUTANT_RUNS)) --command '$(CAP_MUTANT_COMMAND)'
+
+# LANE TEST
+# One gate lane against a plain 32-bit reference, at the corners of INT8. LANE_RTL names
+# the RTL that holds the lane.
+LANE_RTL ?= $(sort $(wildcard rtl/*.sv))
+LANE_TEST_DIR = $(CHECK_DIR)/lane_test
+LANE_TEST_SIM = $(SIM) sim --top gate_lane_tb --seed 1 --threads 1 --build-threads 2 tests/gate_lane_tb.sv \
+  $(sort $(wildcard models/*.sv))
+
+lane-test:
+	@mkdir -p $(LANE_TEST_DIR)
+	@echo "lane test of $(dir $(firstword $(LANE_RTL)))gate_lane.sv"
+	@$(LANE_TEST_SIM) $(LANE_RTL) < /dev/null > $(LANE_TEST_DIR)/lane_test.log 2>&1; \
+	  status=$$?; grep -E '^lane test|^ERROR|^BENCH' $(LANE_TEST_DIR)/lane_test.log | head -12; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(LANE_TEST_DIR)/lane_test.log; then \
+	    echo "lane-test failed with exit $$status, see $(LANE_TEST_DIR)/lane_test.log"; exit 1; \
+	  fi
+
+# A mutant runner's run named +lane is the lane test, and every other run the bench.
+SPEED_MUTANT_SIM = if [ "{args}" = "+lane" ]; then $(LANE_TEST_SIM) {rtl}; else $(CAP_MUTANT_SIM); fi
