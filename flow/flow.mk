@@ -193,6 +193,8 @@ $(eval $(call gds_stage,$(FINAL_DIR)))
 MEASURED_DIR ?= $(FINAL_DIR)
 MEASURE_DB ?= $(MEASURED_DIR)/vffn.odb
 IR_DB ?= $(MEASURED_DIR)/vffn.odb
+# Macro power on top of Liberty's, as master and mW pairs, if not the 1.0 GHz figures
+IR_MACRO_MW ?=
 
 # $(1) target, $(2) files
 define need_inputs
@@ -216,7 +218,7 @@ metrics:
 ir-estimate:
 	$(call need_inputs,$@,$(IR_DB) $(FLOW_SDC))
 	$(call run_stage,flow/ir_estimate.tcl,$(MEASURED_DIR)/ir.log,\
-	  INPUT_DB=$(IR_DB) SDC=$(FLOW_SDC) REPORT=$(MEASURED_DIR)/reports/ir.rpt)
+	  INPUT_DB=$(IR_DB) SDC=$(FLOW_SDC) REPORT=$(MEASURED_DIR)/reports/ir.rpt MACRO_EXTRA_MW="$(IR_MACRO_MW)")
 	@cat $(MEASURED_DIR)/reports/ir.rpt
 
 # Every free spare fixed, tied and open, each used one on the nets of the change list

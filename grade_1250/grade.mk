@@ -45,6 +45,8 @@ GROUTE_ADJUSTMENTS = M6 0.2
 VIEW_FUNC_PERIOD = 800
 
 # OWN CHECKS
+# The statement's macro power scaled by the clock, as the specification's limits give it
+IR_MACRO_MW = fakeram_256x64 3.75 fakeram7_128x64 2.5 fakeregfile_128x64 2.5
 CHECK_DIR = $(GRADE_BUILD)/checks
 XPROP_RTL = $(RTL)
 ENGINE_TB = $(GRADE_BUILD)/tb
@@ -89,9 +91,12 @@ grade-rtl: $(RTL) $(GRADE_TB)
 # bench runs that reach the lanes' arithmetic, with the row cap's runner, and one that
 # passes them all fails the target.
 SPEED_MUTANTS = tests/cases/speed_mutants.txt
-SPEED_MUTANT_RUNS = +test=arith +test=random +test=short_tokens
+# The run +lane is the lane test of tests/, for the INT8 corners that no bench run reaches.
+SPEED_MUTANT_RUNS = +test=arith +test=malformed +test=random +lane
+LANE_RTL = $(RTL)
 .PHONY: speed-mutants
 
 speed-mutants: $(RTL) $(GRADE_TB)
 	$(MAKE) -s cap-mutants GRADE=1250 CAP_MUTANTS=$(SPEED_MUTANTS) CAP_MUTANT_RTL=$(GRADE_BUILD)/rtl \
-	  CAP_MUTANT_TB=$(GRADE_BUILD)/tb CAP_MUTANT_DIR=$(CHECK_DIR)/speed_mutants CAP_MUTANT_RUNS="$(SPEED_MUTANT_RUNS)"
+	  CAP_MUTANT_TB=$(GRADE_BUILD)/tb CAP_MUTANT_DIR=$(CHECK_DIR)/speed_mutants CAP_MUTANT_RUNS="$(SPEED_MUTANT_RUNS)" \
+	  CAP_MUTANT_COMMAND='$$(SPEED_MUTANT_SIM)'
