@@ -12,7 +12,12 @@ handshake registers of three units got a clock gate of their own. The plan of re
 a row-request cap built as a metal-only change on the spare cells of release 1.1, was read
 against the 1.1 RTL, bench, flow and sign-off configuration, and five more cases were
 found (E-1 to E-5). Release 1.2.1 puts the same layout into the form that the statement
-of work asks of an ECO (E-6).
+of work asks of an ECO (E-6). The plan of the speed grade of release 1.3, the block at
+1.25 GHz in the outline and pins of release 1.1 with the function of release 1.2.1, laid
+out afresh under a locked testbench, was read against the released RTL, bench,
+specification, interface note, constraints and sign-off configurations, and four more
+cases were found (F-1 to F-4). Each changed the plan, and the specification's section
+Speed grade 1250 carries the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +260,50 @@ of work asks of an ECO (E-6).
        as goals and faults of its own.
      - ``make check-eco-patches`` (CI, also on an altered patch), ``make eco-bench``
        (CI), both configurations in ``make release``, run R12
+   * - F-1
+     - Full rate needs a fetch latency of at most 233 cycles, since a slot lives L + 279
+       cycles and four slots cover 512. The guarantee of 200 cycles was 200 ns at
+       1.0 GHz and is 160 ns at 0.8 ns. A fabric fixed at 200 ns is 250 cycles in the
+       grade and gets 7.7 survivors a group, and 8 would take 1,058 cycles a group, over
+       the limit of 1,040. The ``workload`` run stays within 150 cycles, so no run shows
+       it.
+     - serious
+     - The interface and integration notes give the guarantee and the bound of each grade
+       in cycles and in ns (for the grade 160 and 186.4 ns), and call the grade pin-,
+       outline- and cycle-compatible with release 1.1, not unchanged.
+     - the stated figures, derived from the slot-life terms in the specification's section
+       Speed grade 1250
+   * - F-2
+     - The outline of release 1.1 is fixed, and the floorplan check allows 54% plus 1%,
+       so the grade may hold at most 5,651 um2 of cells at scan-flop area, 147 um2 (2.7%)
+       more than release 1.1. One more 32-bit register in each gate lane alone is 1,024
+       scan flops, about 373 um2.
+     - serious
+     - The cell-area budget is derived in the specification from the core and macro areas
+       and measured at the first synthesis at 0.8 ns, so the speed comes from structure
+       and recovered area. If three well-founded attempts miss it, the outline binds and
+       the miss is listed with its figure and cause.
+     - run R13 (5,630.4 um2 at scan-flop area, 54.89%, 20.6 um2 under the budget),
+       ``make GRADE=1250 check-floorplan`` on the grade's placed netlist
+   * - F-3
+     - The gate path reaches ``req_valid`` on edge 7 after the handshake of a group's last
+       weight beat, and the bench's ``request_latency`` check fails on edge 9, so one edge
+       is spare, not none. A registered compare together with a third requantizer stage
+       would fail the locked bench.
+     - serious
+     - The specification gives the grade's edge table. At most one stage may be added on
+       the path, and the grade adds none. A deeper survivor requantizer would be a module
+       of its own, because ``requant`` also serves the up tail.
+     - the locked bench's ``request_latency`` check at 0.8 ns on the grade's RTL
+       (``make GRADE=1250 bench``) and in sign-off's gate simulation of ``vffn_1250``
+   * - F-4
+     - The capped spacing of release 1.2.1 equals its derivation with no margin (1,120,
+       1,516 and 1,916 cycles a group at L = 1, 100 and 200), and the locked bench derives
+       its figure from fixed terms. One added up-tail cycle gives 4 x 281 = 1,124 against
+       1,120.
+     - serious
+     - The slot life stays L + 279 term by term, with no stage added in any term, and
+       sparse-path stages go only outside it. The capped-spacing goals of release 1.2.1
+       are carried unchanged into the configuration of ``vffn_1250``.
+     - the capped figures of ``all_survive``, measured by the locked bench on the grade,
+       as goals of ``vffn_1250``

@@ -8,6 +8,11 @@ from the memory fabric, and returns a 1,024-element INT32 result vector. This no
 what is visible at the ports, fully enough to build a checking model from. Internal
 structure is in the specification.
 
+The note holds for release 1.2.1 at 1.0 GHz and for the speed grade of release 1.3
+(``vffn_1250``) at 1.25 GHz. The two have the same ports and the same behaviour in cycles
+of ``clk``, and differ only in the clock period and in what that makes of a cycle count
+in time (see Row requests).
+
 All ports are synchronous to the rising edge of ``clk`` except ``rst_n``. Every stream is
 AXI4-Stream: a beat transfers on a rising edge at which ``tvalid`` and ``tready`` are both
 high, and a sender keeps ``tvalid`` and its data stable until then. ``req_valid`` and
@@ -16,7 +21,8 @@ high, and a sender keeps ``tvalid`` and its data stable until then. ``req_valid`
 Ports
 -----
 
-North edge, memory fabric (450 ps of the 1,000 ps cycle outside the block):
+North edge, memory fabric (450 ps outside the block, of a cycle of 1,000 ps, or 800 ps in
+the speed grade):
 
 ============== === ===== ==========================================================
 port           dir width meaning
@@ -56,7 +62,7 @@ South edge, west end:
 ================= === ===== =======================================================
 port              dir width meaning
 ================= === ===== =======================================================
-``clk``           in  1     compute clock, 1.0 GHz in functional mode
+``clk``           in  1     compute clock in functional mode, 1.0 GHz or 1.25 GHz
 ``rst_n``         in  1     reset, active low, asynchronous to ``clk``
 ``scan_en``       in  1     scan shift enable, 0 in functional mode
 ``test_mode``     in  1     1 in scan test, 0 in functional mode
@@ -139,7 +145,20 @@ beats for each request, in request order, with ``row_tlast`` on beat 127. A requ
 outstanding from its handshake until the block has consumed its row. The block never has
 more than four requests outstanding. With ``row_cap`` at 0 it reaches full rate with a
 fabric latency, from the request handshake to the first row beat, of up to 200 cycles when
-the fabric does not stall the row stream.
+the fabric does not stall the row stream. The derivation in the specification's Throughput
+section puts the bound at 233 cycles, so the guarantee keeps 33 cycles in hand. Both are
+counted in cycles of ``clk`` and are the same in both grades. In time they are:
+
+=================== ======== ========================== ====================
+grade               period   guarantee, 200 cycles      bound, 233 cycles
+=================== ======== ========================== ====================
+releases 1.1, 1.2.1 1.0 ns   200 ns                     233 ns
+``vffn_1250``       0.8 ns   160 ns                     186.4 ns
+=================== ======== ========================== ====================
+
+A fabric whose latency is fixed in nanoseconds therefore gets less cover from the speed
+grade. A fabric that answers after 200 ns answers after 250 cycles at 0.8 ns, and the
+block then sustains about 7.7 survivors a group instead of 8.
 
 With ``row_cap`` at 1, ``req_valid`` rises only while at most one request is outstanding,
 so at most two are outstanding once the requests raised before the cap are consumed. A
@@ -237,6 +256,7 @@ Each survivor takes 128 cycles in the up engine and 128 in the down engine, so u
 survivors in every group are sustained. Draining a token's result takes 512 beats, one
 accumulator word every 4 cycles. Measured over tokens of 1,024 neurons at the sustained
 density, with no backpressure and ``row_cap`` at 0, the spacing of results is at most
-1,040 cycles per group. With ``row_cap`` at 1 the two rows in flight bound the rate at
-every fabric latency, and 8 survivors a group are never sustained. The specification's
-Throughput section gives the rate against fabric latency.
+1,040 cycles per group, which is 1,040 ns at 1.0 GHz and 832 ns in the speed grade. With
+``row_cap`` at 1 the two rows in flight bound the rate at every fabric latency, and 8
+survivors a group are never sustained. The specification's Throughput section gives the
+rate against fabric latency.

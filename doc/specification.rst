@@ -2,12 +2,12 @@ Versaillesque-FFN specification
 ===============================
 
 ``vffn`` is the gated sparse feed-forward unit of an edge LLM accelerator, built as an
-ASAP7 hard macro that closes at 1.0 GHz. The accelerator has four of them, one for each FFN
-slice of its compute cluster. For every token the block computes the gate projection
-densely, keeps the neurons whose gate sum exceeds a programmable non-negative threshold,
-fetches the up and down rows of those survivors only, and accumulates the down rows,
-scaled by the hidden value, into a 1,024-element INT32 result. The behaviour at the ports
-is in the interface note, which this document does not repeat.
+ASAP7 hard macro in two speed grades, 1.0 GHz and 1.25 GHz. The accelerator has four of
+them, one for each FFN slice of its compute cluster. For every token the block computes
+the gate projection densely, keeps the neurons whose gate sum exceeds a programmable
+non-negative threshold, fetches the up and down rows of those survivors only, and
+accumulates the down rows, scaled by the hidden value, into a 1,024-element INT32 result.
+The behaviour at the ports is in the interface note, which this document does not repeat.
 
 The block is implemented flat as one level, ``vffn``, with ten SRAM macros. It is planned
 at about 33,000 cells, because the first synthesis corrected the statement of work's
@@ -16,6 +16,11 @@ estimate of 50,000. Release 1.1 synthesized to 32,713 cells, and its final layou
 spares and adds no cell, so its layout holds the same 39,790. Its RTL, synthesized on its
 own for the equivalence checks, gives 32,923 cells. Release 1.2.1 is the same layout, kept
 as an ECO: rtl/ and tb/ hold release 1.1, and the row cap is a patch of each in eco/.
+Release 1.3 is the speed grade ``vffn_1250``, which runs at 1.25 GHz in the outline and
+pins of release 1.1 with the function of release 1.2.1 and is laid out from its own
+netlist (section Speed grade 1250). The 1.0 GHz releases are built and signed off beside
+it. The rest of this document describes both grades, except where it names a period or a
+release.
 
 Units and data flow
 -------------------
@@ -268,6 +273,8 @@ mode        period   case analysis                    use
 ``shift``   5.0 ns   ``scan_en`` 1, ``test_mode`` 1   scan shift
 =========== ======== ================================ ==========================
 
+The speed grade runs ``func`` at 0.8 ns and ``shift`` at 5.0 ns as above.
+
 The block has full scan in 16 chains, balanced by length and stitched by location after
 global placement. The scan ports are in the RTL, with ``scan_out`` tied low until
 stitching. No chain ends on the first stage of the reset synchronizer.
@@ -327,7 +334,7 @@ Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% OCV, 30 ps of setup
 10 ps of hold uncertainty. The macros have only a typical timing view, so they carry a 10%
 derate. Every port is registered at the boundary. The port budgets (450 ps north, 380 ps
 east) count from the mean clock arrival at the port registers, so about 520 ps remain
-inside the block for a north input after uncertainty.
+inside the block for a north input after uncertainty, and 320 ps in the speed grade.
 
 Each pipeline stage holds at most one 8x8 product, one 32-bit add or compare, or one
 macro access. The paths that needed pipelining are the gate MAC (product and accumulate
@@ -539,3 +546,198 @@ when the engine holds no work and runs while a pass or stage is valid, the lane 
 both sparse engines stay still while their pipelines are empty, the accumulator read
 address holds in every cycle without a read, and operand registers change only when their
 stage loads.
+
+Speed grade 1250
+----------------
+
+Release 1.3 is the block at 1.25 GHz (0.8 ns), signed off as ``vffn_1250``. A chip can
+put it in the slot of release 1.1, because it keeps the outline, signal pins, pin order,
+supply straps and abstract of release 1.1. Its function and its cycle behaviour at every
+port are those of release 1.2.1, with ``row_cap`` in bit 37 (reset 0) built as ordinary
+RTL instead of spare cells. It is synthesized and scanned, and laid out afresh from its
+own netlist through floorplan, grid, placement, clock tree, routing, the ECO stage and
+GDS, with spare cells placed by the rule of release 1.1.
+
+The grade keeps to its own folder. Its RTL is a copy of rtl/ in build/g1250 with
+``eco/row_cap.patch`` and then ``grade_1250/speed.patch`` applied, and its bench is the
+bench of release 1.2.1 (tb/ with ``eco/row_cap_tb.patch``), unchanged. grade_1250/ also
+holds the design file at 0.8 ns, the SDC of both modes and the make include, and
+``make GRADE=1250 TARGET`` runs any stage or own check of the frozen design on the grade.
+``signoff/vffn_1250.toml`` signs it off with its locked limits. Sign-off runs the bench
+at the design file's period of 0.8 ns, and every wait and latency in the bench is counted
+in cycles. rtl/, tb/, design.json and constraints/ stay those of release 1.1, and eco/
+that of release 1.2.1.
+
+Targets
+~~~~~~~
+
+The locked limits of the grade differ from those of release 1.1 in the period, the macro
+power that the IR check adds and the cell ceiling:
+
+=================================== ======================= ==========================
+limit                               release 1.1 and 1.2.1   speed grade
+=================================== ======================= ==========================
+``func`` period                     1.0 ns                  0.8 ns
+macro power added for IR, 256x64    3 mW                    3.75 mW
+macro power added for IR, 128x64    2 mW                    2.5 mW
+cells                               66,000                  70,000
+=================================== ======================= ==========================
+
+The macro figures are those of the statement of work scaled by the clock. Everything
+else is as for release 1.1: setup at SS and hold at FF with 30 and 10 ps of uncertainty
+and 5% OCV, scan shift at 5.0 ns, signals on M1 to M7 and the grid on M8 and M9, at most
+3% static IR drop per rail, a die of at most 19,044 um2, and at most 1,040 cycles a group
+in the ``workload`` run, which is 832 ns at 0.8 ns against 1,040 ns at 1.0 ns. The
+project's own targets are also those of release 1.1, among them insertion delay at most
+350 ps, skew at most 80 ps and 54% starting utilization.
+
+The port delays stay 450 ps north and 380 ps east in absolute terms, because the memory
+fabric and the vector unit do not get faster with the block. That leaves 320 ps and
+390 ps inside after uncertainty, against 520 ps and 590 ps at 1.0 ns. The worst port path
+of release 1.1 had 239.0 ps of setup slack at SS (R09), so about 39 ps at 0.8 ns, and the
+port registers and their handshake logic are kept as they are.
+
+Changes for the clock
+~~~~~~~~~~~~~~~~~~~~~
+
+Run R13 synthesized the grade's RTL at 0.8 ns before any change of the grade and laid it
+out as a trial. It placed at -107.9 ps of setup WNS at SS before repair and routed at
++33.8 ps. Before repair the worst paths were the row request's descriptor enables from
+``req_ready`` (-108 ps), which repair buffered, and the gate lanes' accumulate (-95 ps)
+and product (-59 ps), which stayed the worst after the route. Run R14 fixed the lanes in
+the RTL, in ``grade_1250/speed.patch``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - unit
+     - change
+     - reason
+   * - ``gate_lane``
+     - A padding beat clears the product register's input after the multiply, instead of
+       the weight operand ahead of it.
+     - The padding bit of ``gate_engine`` drives all 32 lanes through a 63-load tree,
+       which sat ahead of every lane's multiply.
+   * - ``gate_lane``
+     - The product adds into the low 16 bits of the accumulator. The high half takes its
+       value plus one, minus one or as it is, selected by the low carry and the product's
+       sign, and both neighbours are counted from the register while the low half adds.
+     - Synthesis built the 32-bit add as a carry chain of majority cells. The longest
+       carry is now 17 bits.
+
+With the lanes' carry shorter, synthesis aims at 95% of the period instead of 85%, so it
+upsizes less where repair has slack to spend. At 85% the two changes held 5,697 um2 at
+the floorplan, over the area budget below, and at 95% 5,626.1 um2. The worst routed paths
+are then the lanes' product from the activation broadcast leaves (+36.1 ps) and the up
+engine's pair sums. Neither change adds a register, a pipeline stage or a cycle, and
+every other unit is that of release 1.2.1.
+
+Gate path
+~~~~~~~~~
+
+The statement of work allows six cycles from the last gate accumulation to the first row
+request. The bench checks this from the handshake of a group's last weight beat. Counting
+that handshake as edge 0, its ``request_latency`` assertion fails on edge 9 when
+``req_valid`` has not risen, so edge 8 is the last that passes. With an empty queue and a
+free slot the path is:
+
+===== ============================================= =================== =================
+edge  register loaded                               unit                in the grade
+===== ============================================= =================== =================
+0     lane weight register                          ``gate_lane``       unchanged
+1     product register                              ``gate_lane``       padding zero here
+2     accumulator, last accumulation of the group   ``gate_lane``       split add
+3     snapshot, and the threshold compare into the  ``gate_lane``,      unchanged
+      mask                                          ``survivor_select``
+4     pick of the first survivor                    ``survivor_select`` unchanged
+5     survivor requantizer, first stage             ``survivor_select`` unchanged
+6     survivor requantizer, second stage            ``survivor_select`` unchanged
+7     ``req_valid``, past the empty queue           ``row_request``     unchanged
+8     none, the last edge that the bench allows                         spare
+      (six cycles after edge 2)
+===== ============================================= =================== =================
+
+One edge is spare, and the grade adds no stage on this path. A later change may add at
+most one stage among the lane, the compare and the survivor requantizer. A third
+requantizer stage would need a requantizer of its own in ``survivor_select``, because
+``requant`` is also instanced twice in the up tail, whose edges the slot life counts.
+
+Slot life
+~~~~~~~~~
+
+The slot life derived in the Throughput section holds in the grade term by term, and the
+grade adds no stage in any term. Only the length of a cycle changes:
+
+=========== ====== ================ ==========================================
+term        cycles ns at 0.8 ns     units
+=========== ====== ================ ==========================================
+request     1      0.8              ``row_request``
+fetch       L      0.8 x L          memory fabric
+row         127    101.6            ``row_buffer``
+status      4      3.2              ``row_buffer``, ``up_engine``
+up tail     14     11.2             ``up_engine``
+handoff     2      1.6              ``down_engine``
+down pass   128    102.4            ``down_engine``
+free        2      1.6              ``down_engine``, ``row_request``
+raise       1      0.8              ``row_request``
+total       L+279  0.8 x L + 223.2
+=========== ====== ================ ==========================================
+
+The capped spacing of
+release 1.2.1, four slot lives a group at 8 survivors, therefore stays 1,120, 1,516 and
+1,916 cycles a group at L = 1, 100 and 200 (896, 1,212.8 and 1,532.8 ns), and the
+sign-off configuration of the grade holds the bench's capped figures to these as goals.
+One added cycle in any term would give 4 x 281 = 1,124 cycles a group at L = 1 and fail
+that goal. A sparse-path stage that the grade may still need must go outside these
+terms, for example a read register behind the output accumulators, which comes after the
+slot's last down-buffer read and is free because two passes are 128 cycles apart.
+
+With four slots the full rate holds up to L = 233 as before. In time that is 186.4 ns at
+0.8 ns against 233 ns at 1.0 ns, and the guarantee of 200 cycles in the interface note is
+160 ns against 200 ns. A fabric whose latency is fixed at 200 ns answers after 250 cycles
+in the grade, where the table of the Throughput section gives 7.7 survivors a group. The
+grade is therefore pin-, outline- and cycle-compatible with release 1.1, but not
+unchanged in time.
+
+Area budget
+~~~~~~~~~~~
+
+The outline of release 1.1 is fixed, so the 54% starting utilization becomes a budget on
+cells. Utilization is counted as in the Floorplan section, and the floorplan check allows
+1% around 54%:
+
+- core 173.502 x 108.000 um = 18,738.2 um2, macros 4,654.8 um2
+- cells at most 0.55 x 18,738.2 - 4,654.8 = 5,651 um2, flops at scan-flop area
+- release 1.1's netlist holds 5,504.1 um2 (R06), so 147 um2 (2.7%) is left for
+  everything that the faster clock costs
+
+The derivation in the Floorplan section uses the 5,503.1 um2 of the RTL frozen at R04,
+and both snap to the same core.
+
+One more 32-bit register in each gate lane would alone be 1,024 scan flops, about 373 um2.
+The speed must therefore come from better structures and from area recovered elsewhere,
+not from added registers and upsizing. The grade's floorplan sizes the core from the cell
+area of release 1.1, so rows, sites, macros and pins come out as in release 1.1, and the
+floorplan check then measures the grade's own netlist in that core. If three different,
+well-founded attempts miss the budget, the outline still binds, because the chip's slot
+does, and the starting utilization is listed as a miss with its figure and cause.
+
+R13 measured the grade's RTL before ``speed.patch`` and R14 the released grade:
+
+================================ ============= ============= =============
+figure                           release 1.1   grade, R13    grade, R14
+================================ ============= ============= =============
+period                           1.0 ns        0.8 ns        0.8 ns
+synthesis aim                    85%           85%           95%
+standard cells                   32,713        33,855        33,825
+registers                        7,994         7,995         7,995
+cell area, flops at scan area    5,504.1 um2   5,630.4 um2   5,626.1 um2
+utilization in the core above    54.22%        54.89%        54.87%
+left under the budget            147 um2       20.6 um2      24.9 um2
+================================ ============= ============= =============
+
+Synthesis reports each count with the ten memories. The one added register is
+``row_cap``, and every netlist has 240 clock gates. The floorplan check of the grade
+(``make GRADE=1250 check-floorplan``, also in CI) holds each changed netlist to the
+budget.
