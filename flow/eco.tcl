@@ -24,7 +24,15 @@ if {[file exists $::env(SPEF)]} {
 report_stage_timing eco_start $reports/timing.rpt
 set setup_wns [worst_slack -max -corner slow]
 set hold_wns [worst_slack -min -corner fast]
-if {$setup_wns >= 0 && $hold_wns >= 0} {
+
+# A build may ask for hold slack of ECO_HOLD_MARGIN ps, which the stage then repairs to.
+set hold_margin 5
+set hold_target 0
+if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+  set hold_target $hold_margin
+}
+if {$setup_wns >= 0 && $hold_wns >= $hold_target} {
   puts "ECO setup and hold met on the routed design, nothing to change"
   report_stage_timing eco $reports/timing.rpt
   save_stage $::env(OUTPUT)
@@ -40,7 +48,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_hold 5
+repair_hold $hold_margin
 detailed_placement
 
 # Nets of new, moved or resized cells lose their wires and are routed again.

@@ -132,6 +132,8 @@ $(CTS_DIR)/vffn.odb: $(CTS_DIR)/inputs.sha
 OVERFLOW_LIMIT ?= 0
 # Layer and share pairs that replace the global route's adjustment on single layers
 GROUTE_ADJUSTMENTS ?=
+# Hold slack in ps that the ECO stage repairs to, if not only to zero
+ECO_HOLD_MARGIN ?=
 $(eval $(call content_stamp,$(ROUTE_DIR)/groute.sha,\
   $(CTS_DIR)/vffn.odb flow/groute.tcl $(FLOW_CORNERS) $(TIMING_SDC),$(OVERFLOW_LIMIT)$(if $(GROUTE_ADJUSTMENTS), $(GROUTE_ADJUSTMENTS))))
 
@@ -152,12 +154,12 @@ $(ROUTE_DIR)/vffn.odb: $(ROUTE_DIR)/droute.sha
 
 # ECO ON THE ROUTED DATABASE
 $(eval $(call content_stamp,$(ROUTE_DIR)/eco.sha,\
-  $(ROUTE_DIR)/vffn.odb flow/eco.tcl $(FLOW_CORNERS) $(TIMING_SDC)))
+  $(ROUTE_DIR)/vffn.odb flow/eco.tcl $(FLOW_CORNERS) $(TIMING_SDC),$(ECO_HOLD_MARGIN)))
 
 $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sha
 	$(call run_stage,flow/eco.tcl,$(ROUTE_DIR)/eco.log,\
 	  INPUT_DB=$(ROUTE_DIR)/vffn.odb SPEF=$(ROUTE_DIR)/vffn.spef OUTPUT=$(ROUTE_DIR)/eco SDC=$(FLOW_SDC) \
-	  REPORTS=$(ROUTE_DIR)/eco_reports)
+	  REPORTS=$(ROUTE_DIR)/eco_reports ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 	@cat $(ROUTE_DIR)/eco_reports/timing.rpt
 
 # FILL AND FINAL VIEWS

@@ -42,6 +42,11 @@ SYNTH_AIM = 0.95
 # One M6 edge at the pins of u_out_acc3 went one track over the 25% reserve of the
 # global route, with free tracks left, so M6 keeps 20%.
 GROUTE_ADJUSTMENTS = M6 0.2
+
+# Sign-off read 2.9 ps of hold slack at FF where the route's own timing read 4.1, and a
+# chip's flat timing reads hold inside a block a few ps worse than the block alone, so the
+# ECO stage repairs hold on the routed database to 10 ps.
+ECO_HOLD_MARGIN = 7
 VIEW_FUNC_PERIOD = 800
 
 # OWN CHECKS
