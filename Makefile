@@ -187,6 +187,9 @@ check-patches: check-eco-patches
 GRADE_MAKE = $(MAKE) GRADE=1250
 GRADE_BUILT = synth gds handoff check-views check-abstract
 GRADE_CONFIG = signoff/vffn_1250.toml
+# Checks that the grade adds to the own checks: its area budget, equivalence of each of its
+# netlists, the lane test and the mutants of its patch
+GRADE_CHECKS = check-floorplan equiv-synth equiv-place equiv-routed lane-test speed-mutants
 
 .PHONY: grade-all grade-built
 
@@ -209,7 +212,7 @@ BUILT = synth gds handoff check-views base-hashes eco-synth eco-plan eco-gds eco
 define signoff_all
 $(MAKE) $(OWN_CHECKS)
 $(MAKE) $(OWN_CHECKS) ECO=row_cap
-$(GRADE_MAKE) $(OWN_CHECKS) equiv-routed
+$(GRADE_MAKE) $(OWN_CHECKS) $(GRADE_CHECKS)
 @mkdir -p $(dir $(2)) $(dir $(3)) $(dir $(4)); set -o pipefail; status=0; \
 $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(1) --out $(2) 2>&1 | tee $(2).log || status=1; \
 $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(1) --out $(3) 2>&1 | tee $(3).log || status=1; \

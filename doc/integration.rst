@@ -2,14 +2,15 @@ Integration notes
 =================
 
 ``vffn`` is delivered as a hard macro of 174.582 x 109.080 um in the ASAP7 kit, one for
-each FFN slice of the compute cluster. It runs on one clock at 1.0 GHz, takes its supplies
-on M9 straps and has its signal pins on the north, east and south edges. These notes give
-what the cluster needs to place, time, power and test it. What is seen at the ports is in
-the interface note. The figures here are those of release 1.2.1 (run R12), the layout of
-release 1.2 (commit 03937ca, runs R10 and R11), a metal-only change of release 1.1
-(commit ef1d802, run R09). Release 1.2.1 keeps that layout byte for byte and holds the
-repository in the form of an ECO: the frozen design of release 1.1 in place, and the
-change in eco/.
+each FFN slice of the compute cluster. It runs on one clock at 1.0 GHz, or at 1.25 GHz in
+the speed grade of release 1.3, takes its supplies on M9 straps and has its signal pins
+on the north, east and south edges. These notes give what the cluster needs to place,
+time, power and test it. What is seen at the ports is in the interface note. The figures
+here are those of release 1.2.1 (run R12), the layout of release 1.2 (commit 03937ca,
+runs R10 and R11), a metal-only change of release 1.1 (commit ef1d802, run R09). Release
+1.2.1 keeps that layout byte for byte and holds the repository in the form of an ECO:
+the frozen design of release 1.1 in place, and the change in eco/. The speed grade takes
+the same slot, and the last section gives what differs and its own figures.
 
 Hand-off views
 --------------
@@ -554,3 +555,147 @@ The spare map of release 1.2.1 (``eco/views/vffn_spares.csv``) marks the eight s
 use with their function. A later change
 takes its spares from the other 46 clusters, or from the five cells of ``spare_23`` left
 free (two NAND2, the buffer, the XOR2 and the full adder).
+
+Speed grade 1250
+----------------
+
+Release 1.3 (``vffn_1250``) is the block at 1.25 GHz, with the function of release 1.2.1
+(``row_cap`` included) and the same behaviour in cycles of ``clk`` at every port. A chip
+can take it in the slot of release 1.1 without a change to its floorplan, its routing to
+the pins or its grid, because these are kept:
+
+- the outline of 174.582 x 109.080 um,
+- every signal pin, its layer, its place and the order of the pins along each edge,
+  which sign-off's frozen check of ``vffn_1250`` holds to the start file of release 1.0,
+- the 32 M9 straps of each rail, with their places, widths and pitch,
+- the abstract, which equals that of release 1.1 but for its first line,
+- the port delays outside the block, 450 ps north and 380 ps east in absolute terms.
+
+The grade is laid out afresh from its own netlist, not by a metal change, so every mask
+of the block differs from release 1.1, and its netlist, parasitics, GDS, timing models
+and spare map are its own. The sections above hold for it except for the figures below.
+The figures of the grade come from the release run of release 1.3 (R16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.2.1 (R12)
+     - speed grade
+   * - functional clock, and the period of ``vffn_func.sdc`` and the timing models
+     - 1.0 ns
+     - 0.8 ns
+   * - room inside the block after uncertainty, north and east
+     - 520 and 590 ps
+     - 320 and 390 ps
+   * - minimum period in the SS model
+     - 956.9 ps
+     - 763.8 ps
+   * - clock tree delay in the SS model, min and max
+     - 222.3 and 286.4 ps
+     - 211.9 and 281.2 ps
+   * - mean clock arrival at the registers, SS
+     - 258.9 ps
+     - 255.9 ps
+   * - worst port slack at SS, setup and hold
+     - 239.0 and 66.8 ps
+     - 116.9 and 67.4 ps
+   * - setup slack at SS and hold slack at FF, functional mode
+     - +51.7 and +5.2 ps
+     - +41.4 and +9.9 ps
+   * - clock insertion delay and skew at SS
+     - 240.3 to 301.2 ps, 60.9 ps
+     - 231.8 to 295.7 ps, 63.8 ps
+   * - cells of the final layout, spare and tie cells among them
+     - 39,790, 658
+     - 42,178, 714
+   * - scan flops in the 16 chains
+     - 8,041
+     - 8,046
+   * - full rate guaranteed up to a fetch latency of 200 cycles
+     - 200 ns
+     - 160 ns
+   * - full rate by derivation up to 233 cycles
+     - 233 ns
+     - 186.4 ns
+   * - ``workload`` spacing limit, 1,040 cycles a group
+     - 1,040 ns
+     - 832 ns
+
+Timing
+~~~~~~
+
+The timing models keep the form given under Timing views, with every arc timed from the
+``clk`` pin, so they include the grade's own clock tree delay. A chip that changes
+between the grades must balance its tree again with the model of the grade it takes, and
+deliver ``clk`` to the block pin earlier than to the fabric and the vector unit by the
+grade's mean arrival. The port delays are the same in picoseconds, so the neighbours see
+no tighter budget, and the block closes its side in the shorter cycle.
+
+Fetch latency
+~~~~~~~~~~~~~
+
+The guarantee of the interface note is counted in cycles, so in time it shrinks with the
+period. A memory fabric whose latency is fixed at 200 ns answers after
+250 cycles in the grade, and the block then sustains about 7.7 survivors a group instead
+of 8 (the specification's Throughput section). A fabric for the grade should answer
+within 160 ns. Under ``row_cap`` the rate in cycles is that of release 1.2.1, and a vector
+unit built for release 1.1 must clear bit 37 of its configuration beats, as under Row
+request cap.
+
+Power
+~~~~~
+
+Dynamic power scales with the clock, so the grade draws about 25% more than release
+1.2.1 at each load, and sign-off's IR check adds 3.75 mW for each 256x64 memory
+and 2.5 mW for each 128x64 memory to their Liberty power, the statement of work's
+figures scaled by the clock. ``make GRADE=1250 power`` gives, at TT (0.7 V, 25 C) and
+1.25 GHz, with the activity of the same testbench runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - standard cells
+     - memories (estimate)
+     - total (estimate)
+   * - full load (25% density)
+     - 25.51 mW
+     - 45.15 mW
+     - 70.66 mW
+   * - 10% density
+     - 18.82 mW
+     - 18.39 mW
+     - 37.20 mW
+   * - idle
+     - 0.74 mW
+     - 1.29 mW
+     - 2.03 mW
+
+Sign-off's power check gives 99.5 mW at full load, which is
+142 mA on each rail. The block's own static drop, with every strap held at
+the supply, is 0.59% on ``VDD`` and 0.52% on ``VSS`` by sign-off's ir check, and 0.77% and
+0.64% by ``make GRADE=1250 ir-estimate``. We allot the grade 0.8% per rail, above all
+four, and the chip's grid must hold its own drop within the remaining 2.2% (15 mV).
+
+Test and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The grade has its own 16 chains, stitched by location on its own layout (chain lengths
+502 to 503 flops). The polarity rule under Test holds, and the stitch report of
+the grade lists each chain's flops. Its spare cells are placed by the rule of release 1.1
+on its own layout and are all free, because ``row_cap`` is ordinary logic here.
+
+Views
+~~~~~
+
+The views are built like those of release 1.1. ``make GRADE=1250 handoff`` writes them
+into ``build/g1250/handoff/`` under the same file names, with ``vffn_func.sdc`` taken
+from ``grade_1250/func.sdc`` at 0.8 ns, and ``make GRADE=1250 check-views`` reads every
+one of them back, as ``make check-views`` does. ``make GRADE=1250 check-abstract`` fails
+unless the grade's abstract equals ``views/vffn.lef`` of release 1.1 from the second line
+on. ``grade_1250/views/`` holds the committed copies of the grade's abstract, timing
+models and spare map, which ``make GRADE=1250 views-commit`` refreshes and sign-off's
+rebuilt check of ``vffn_1250`` compares with every build. ``make GRADE=1250
+check-pin-access`` routes the wrapper die to that committed abstract.

@@ -1,5 +1,5 @@
 R13 Speed grade 1250, first synthesis and trial layout
-=====================================================
+======================================================
 
 The first synthesis of the speed grade at 0.8 ns measures the area budget of the
 specification (section Speed grade 1250) before any change of the grade. The RTL is rtl/

@@ -142,3 +142,35 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 6,096.3
      - r12_release_1_2_1.rst
+   * - R13
+     - speed grade, 0.8 ns, row cap RTL with no grade change, 33,855 cells
+     - first synthesis and trial layout to GDS in the 1.1 floorplan; sign-off timing only
+     - +33.8 (route), +42.7 (sign-off)
+     - 0
+     - +5.8 (route), +5.4 (sign-off)
+     - 0
+     - 0
+     - 5,630.4 at the floorplan
+     - r13_grade_first_synthesis.rst
+   * - R14
+     - speed grade with speed.patch, synthesis at 95%, 33,825 cells
+     - the lanes' arithmetic tried alone and together to the detailed route; the chosen
+       netlist to GDS with 20% of M6 in reserve
+     - +36.1
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 6,227.0
+     - r14_grade_speed_patch.rst
+   * - R15
+     - as R14, hold repaired to 7 ps in the ECO stage
+     - GDS, views and own checks; sign-off of ``vffn_1250`` with ``--record``, SIGNOFF
+       PASS
+     - +41.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 6,293.0
+     - r15_grade_signoff.rst

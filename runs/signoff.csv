@@ -37,3 +37,25 @@ vffn-row_cap,setup_slack_ns,0.051692
 vffn-row_cap,synth_cells,32923
 vffn-row_cap,timed_endpoints,34275
 vffn-row_cap,wire_length_um,192701
+vffn_1250,bench_capped_cycles_per_group_l0,1120
+vffn_1250,bench_capped_cycles_per_group_l100,1516
+vffn_1250,bench_capped_cycles_per_group_l200,1916
+vffn_1250,bench_capped_derived_cycles_per_group_l0,1120
+vffn_1250,bench_capped_derived_cycles_per_group_l100,1516
+vffn_1250,bench_capped_derived_cycles_per_group_l200,1916
+vffn_1250,bench_cycles_per_group,1036.3
+vffn_1250,bench_idle_from_ns,1949
+vffn_1250,bench_idle_to_ns,17949
+vffn_1250,cell_area_um2,6292.96
+vffn_1250,core_area_um2,18738.2
+vffn_1250,die_area_um2,19043.4
+vffn_1250,excepted_endpoints,774
+vffn_1250,exceptions,4
+vffn_1250,hold_slack_ns,0.009882
+vffn_1250,max_delays_ns,2.7
+vffn_1250,period_ns,0.8
+vffn_1250,power_mw,99.4931
+vffn_1250,setup_slack_ns,0.041409
+vffn_1250,synth_cells,33825
+vffn_1250,timed_endpoints,34285
+vffn_1250,wire_length_um,208501
