@@ -174,3 +174,14 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 6,293.0
      - r15_grade_signoff.rst
+   * - R16
+     - as R15, with release 1.1 and the row cap beside it
+     - ``make release`` from a fresh clone of 2a1247d: all three configurations SIGNOFF
+       PASS at the release bars, 1.0 GHz layouts equal to R12, the grade equal to R15
+     - +41.4
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 6,293.0
+     - r16_release_1_3.rst
