@@ -185,3 +185,14 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 6,293.0
      - r16_release_1_3.rst
+   * - R17
+     - as R16
+     - six further seeded draws of sign-off's drc check on the grade's GDS, all clean,
+       126 of 198 windows checked
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 6,293.0
+     - r17_grade_drc_draws.rst
