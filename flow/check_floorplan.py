@@ -176,6 +176,8 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--chains", required=True, help="chain report of the scan stitch")
     parser.add_argument("--cell-area", type=float, help="cell area that sized the outline, if overridden")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="starting utilization of the outline, held within 1%%")
     arguments = parser.parse_args()
 
     failures = Failures()
@@ -204,8 +206,9 @@ def main():
         cell_area = arguments.cell_area
     share = (cell_area + macro_area) / (core_width * core_height)
     print(f"utilization: ({cell_area:.1f} + {macro_area:.1f}) / {core_width * core_height:.1f} = {100 * share:.2f}%")
-    failures.check(abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"starting utilization {100 * share:.2f}%, not {100 * UTILIZATION:.0f}%")
+    target = arguments.utilization
+    failures.check(abs(share - target) <= UTILIZATION_TOLERANCE,
+                   f"starting utilization {100 * share:.2f}%, not {100 * target:.1f}%")
 
     # MACROS
     boxes = macro_boxes(placed, sizes, failures)

@@ -7,6 +7,9 @@ CELL_AREA ?=
 # The floorplan check measures utilization with CELL_AREA unless this names another area
 # or none, in which case it takes the netlist's.
 FLOORPLAN_CHECK_AREA ?= $(CELL_AREA)
+# Floorplan script, and the starting utilization that the floorplan check holds within 1%
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+FLOORPLAN_UTILIZATION ?= 0.54
 # Folder of the mode SDC files that the hand-off views take
 MODE_SDC_DIR ?= constraints
 # Period of the func mode in ps, which the view check expects in the mode's SDC
@@ -40,10 +43,10 @@ endef
 
 # FLOORPLAN
 $(eval $(call content_stamp,$(FLOORPLAN_DIR)/inputs.sha,\
-  $(FLOW_NETLIST) flow/floorplan.tcl $(FLOW_SETUP),$(CELL_AREA)))
+  $(FLOW_NETLIST) $(FLOORPLAN_SCRIPT) $(FLOW_SETUP),$(CELL_AREA)))
 
 $(FLOORPLAN_DIR)/vffn.odb: $(FLOORPLAN_DIR)/inputs.sha
-	$(call run_stage,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log,\
+	$(call run_stage,$(FLOORPLAN_SCRIPT),$(FLOORPLAN_DIR)/floorplan.log,\
 	  NETLIST=$(FLOW_NETLIST) CELL_AREA=$(CELL_AREA) OUTPUT=$(FLOORPLAN_DIR)/vffn)
 	@grep '^OUTLINE' $(FLOORPLAN_DIR)/floorplan.log
 
@@ -88,7 +91,8 @@ $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DIR)/vffn.odb
 check-floorplan: $(PLACE_DIR)/vffn.odb
 	python3 flow/check_floorplan.py --platform $(PLATFORM_DIR) \
 	  --floorplan $(FLOORPLAN_DIR)/vffn.def --placed $(PLACE_DEF) \
-	  --chains $(SCAN_DIR)/stitched.chains.rpt $(if $(FLOORPLAN_CHECK_AREA),--cell-area $(FLOORPLAN_CHECK_AREA))
+	  --chains $(SCAN_DIR)/stitched.chains.rpt --utilization $(FLOORPLAN_UTILIZATION) \
+	  $(if $(FLOORPLAN_CHECK_AREA),--cell-area $(FLOORPLAN_CHECK_AREA))
 
 # PICTURE
 picture: $(FLOW_BUILD)/final/vffn.png
