@@ -200,6 +200,13 @@ def main():
                    f"core aspect {aspect:.3f}, not {ASPECT} with the long side north")
 
     # UTILIZATION
+    # Measured on the floorplan's own core, which must be that of the placed design
+    failures.check(floorplan["die"] == die, f"floorplan die {floorplan['die']} is not the placed die {die}")
+    failures.check(floorplan["rows"], "floorplan DEF has no rows")
+    floorplan_rows = floorplan["rows"] or rows
+    start_core = (min(r[0] for r in floorplan_rows), min(r[1] for r in floorplan_rows),
+                  max(r[2] for r in floorplan_rows), max(r[1] for r in floorplan_rows) + 0.27)
+    core_width, core_height = start_core[2] - start_core[0], start_core[3] - start_core[1]
     cell_area, macro_area = utilization(floorplan, sizes, core)
     if arguments.cell_area is not None:
         print(f"utilization: cell area {cell_area:.1f} um2 in the netlist, {arguments.cell_area:.1f} um2 by override")

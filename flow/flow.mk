@@ -88,9 +88,12 @@ $(PLACE_DIR)/vffn.odb: $(PLACE_DIR)/inputs.sha
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DIR)/vffn.odb
 
 # FLOORPLAN CHECK
+# FLOORPLAN_DEF may name another floorplan, whose outline and start are then checked.
+FLOORPLAN_DEF ?= $(FLOORPLAN_DIR)/vffn.def
+
 check-floorplan: $(PLACE_DIR)/vffn.odb
 	python3 flow/check_floorplan.py --platform $(PLATFORM_DIR) \
-	  --floorplan $(FLOORPLAN_DIR)/vffn.def --placed $(PLACE_DEF) \
+	  --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) \
 	  --chains $(SCAN_DIR)/stitched.chains.rpt --utilization $(FLOORPLAN_UTILIZATION) \
 	  $(if $(FLOORPLAN_CHECK_AREA),--cell-area $(FLOORPLAN_CHECK_AREA))
 
