@@ -3,7 +3,8 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 FLOW_BUILD ?= build
 CHECK_DIR ?= build/checks
 
-.PHONY: scan-sim xprop-sim xprop-gates xprop-synth xprop-final engine-checks cap-mutants lane-test
+.PHONY: scan-sim xprop-sim xprop-gates xprop-synth xprop-final engine-checks cap-mutants lane-test fetch-latency \
+  fetch-latency-bad
 
 # SCAN SHIFT
 # The final netlist is preferred, the placed one serves before routing. Both need the
@@ -163,3 +164,61 @@ lane-test:
 
 # A mutant runner's run named +lane is the lane test, and every other run the bench.
 SPEED_MUTANT_SIM = if [ "{args}" = "+lane" ]; then $(LANE_TEST_SIM) {rtl}; else $(CAP_MUTANT_SIM); fi
+
+# FETCH LATENCY
+# Four slots at fabric latencies of 200 and 233 cycles, where a survivor must still go out
+# every 128 cycles, and at 240 and 250, where the slots set the rate. The log must hold a
+# passing row for each latency in FETCH_LATENCY_ROWS. FETCH_LATENCY_RTL may name a copy.
+FETCH_LATENCY_RTL ?= $(sort $(wildcard rtl/*.sv))
+FETCH_LATENCY_ROWS = 200 233 240 250
+FETCH_LATENCY_DIR = $(CHECK_DIR)/fetch_latency
+FETCH_LATENCY_LOG ?= $(FETCH_LATENCY_DIR)/fetch_latency.log
+FETCH_LATENCY_TIMEOUT ?= 600
+FETCH_LATENCY_SIM = timeout $(FETCH_LATENCY_TIMEOUT) $(SIM) sim --top fetch_latency_tb --seed 1 --threads 1 \
+  --build-threads 2 tb/vffn_model.sv tb/vffn_scenarios.sv tests/fetch_latency_tb.sv $(sort $(wildcard models/*.sv))
+
+# $(1) RTL files, $(2) log
+define fetch_latency_run
+$(FETCH_LATENCY_SIM) $(1) < /dev/null > $(2) 2>&1; \
+  status=$$?; \
+  sed -n '/^every neuron /,/^$$/p' $(2); \
+  grep -E '^ERROR|FETCH LATENCY' $(2) | head -6
+endef
+
+fetch-latency:
+	@mkdir -p $(dir $(FETCH_LATENCY_LOG))
+	@test -n "$(FETCH_LATENCY_RTL)" || { echo "fetch-latency: no RTL"; exit 1; }
+	@echo "fetch latency run of $(dir $(firstword $(FETCH_LATENCY_RTL)))"
+	@$(call fetch_latency_run,$(FETCH_LATENCY_RTL),$(FETCH_LATENCY_LOG)); \
+	  missing=0; \
+	  for latency in $(FETCH_LATENCY_ROWS); do \
+	    grep -qE "^ *$$latency .* pass$$" $(FETCH_LATENCY_LOG) || missing=1; \
+	  done; \
+	  if [ $$status -ne 0 ] || [ $$missing -ne 0 ] || ! grep -qx 'FETCH LATENCY PASS' $(FETCH_LATENCY_LOG) \
+	      || grep -qE 'FAIL|^ERROR' $(FETCH_LATENCY_LOG); then \
+	    echo "fetch-latency failed with exit $$status, see $(FETCH_LATENCY_LOG)"; exit 1; \
+	  fi
+
+# The check's own bad inputs, each a patch of a copy of rtl/: three slot credits, and the
+# credit taken back one cycle late. A case passes only when the check fails on it by the rate
+# at 233 cycles while every result stays exact.
+FETCH_LATENCY_BAD_CASES = three_slots late_credit
+
+fetch-latency-bad: $(addprefix fetch-latency-bad-,$(FETCH_LATENCY_BAD_CASES))
+
+fetch-latency-bad-%:
+	@rm -rf $(FETCH_LATENCY_DIR)/$*
+	@mkdir -p $(FETCH_LATENCY_DIR)/$*
+	@cp -r rtl $(FETCH_LATENCY_DIR)/$*/
+	$(call apply_patch,tests/cases/fetch_latency_$*.patch,$(FETCH_LATENCY_DIR)/$*)
+	@echo "fetch latency run of $(FETCH_LATENCY_DIR)/$*/rtl/ with tests/cases/fetch_latency_$*.patch"
+	@$(call fetch_latency_run,$(addprefix $(FETCH_LATENCY_DIR)/$*/rtl/,$(notdir $(FETCH_LATENCY_RTL))),\
+	  $(FETCH_LATENCY_DIR)/$*/fetch_latency.log); \
+	  log=$(FETCH_LATENCY_DIR)/$*/fetch_latency.log; \
+	  if [ $$status -ne 0 ] && grep -qE '^ *233 .* FAIL$$' $$log && grep -q 'FETCH LATENCY FAIL' $$log \
+	      && ! grep -q '^ERROR' $$log; then \
+	    echo "fetch-latency fails on $*, as it must"; \
+	  else \
+	    echo "fetch-latency did not fail on its rate with $* (exit $$status), see $$log"; \
+	    exit 1; \
+	  fi
