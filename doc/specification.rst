@@ -430,6 +430,15 @@ The terms come from the pipeline as follows:
 - Free: ``slot_free`` is registered from the last down read, and the credit counter takes
   it on the next edge. ``req_valid`` is registered from the credits.
 
+The fetch latency run (``make fetch-latency``, ``tests/fetch_latency_tb.sv``) holds the
+release 1.1 RTL to this derivation outside the locked bench. Every neuron of a 128-neuron
+token survives, so requests wait only for a slot credit, and the run averages the spacing
+of 96 requests at a fixed fabric latency. It measured 128.00 cycles a survivor at L = 200
+and at L = 233 with all four slots in use, and 129.75 and 132.25 at L = 240 and 250
+(7.89 and 7.74 survivors a group), each equal to (L + 279) / 4. A figure more than 0.1
+cycles from the derived one fails the run, so one added cycle of slot life fails it at
+L = 233.
+
 With ``row_cap`` set, only two slots are in use, and each turns every L + 279 cycles. When
 both slots are free, two requests go out a few cycles apart and the second row waits for
 the first on the row stream. From then on the two slots stay 128 cycles apart. The row,
@@ -741,3 +750,54 @@ Synthesis reports each count with the ten memories. The one added register is
 ``row_cap``, and every netlist has 240 clock gates. The floorplan check of the grade
 (``make GRADE=1250 check-floorplan``, also in CI) holds each changed netlist to the
 budget.
+
+Flops on the root clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The final layout of the grade has 75 flops clocked by ``clk`` with no clock gate between:
+the 51 spare flops and the 24 registers below. The other 7,971 flops sit behind a gate
+(99.07%). Release 1.1 has the same registers on the root clock except ``row_cap``, 23 in
+all, beside its 47 spare flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 8 36
+
+   * - register
+     - instances
+     - flops
+     - reason
+   * - ``region_enable``
+     - ``u_act_ingress``, ``u_token_ctrl``, ``u_gate_engine``, ``u_survivor_select``,
+       ``u_row_request``, ``u_row_buffer``, ``u_up_engine``, ``u_down_engine``,
+       ``u_result_egress``
+     - 9
+     - Enable of the unit's region gate, so it must see edges while that gate is closed.
+   * - ``read_pending``
+     - ``u_act_gate``, ``u_act_up``, ``u_up_buf0``, ``u_up_buf1``, ``u_dn_buf0``,
+       ``u_dn_buf1``, ``u_out_acc0`` to ``u_out_acc3``
+     - 10
+     - Enable of the wrapper's read-register gate. Behind the macro gate, which opens
+       only for an access, it would stay high after the last read.
+   * - ``sync_first``, ``sync_last``, ``rst_reg``
+     - ``u_reset_sync``
+     - 3
+     - They make ``port_clear`` and ``rst``, which open the gates in reset.
+   * - ``valid_seen``
+     - ``u_act_ingress``
+     - 1
+     - Registers ``act_tvalid``, which wakes the stopped ingress region.
+   * - ``row_cap``
+     - ``u_act_ingress``
+     - 1
+     - Clocked by ``clk`` in the RTL of release 1.2.1, where it is a spare flop.
+
+The RTL clocks all 24 from ``clk``. Every clock gate of the block is an instantiated
+``clock_gate`` and synthesis adds none, and neither ``speed.patch`` nor the 95% synthesis
+aim touches these registers. Only ``row_cap`` has a load enable. The other 23 load on
+every edge, so no synthesis setting can put them behind a gate.
+
+The compact derivative (release 1.4) is built from rtl/ with ``eco/row_cap.patch`` only. Its
+synthesized netlist has the same 24 registers on the root clock and 7,971 of its 7,995
+flops behind gates, and the figure of its layout, spare flops included, is recorded with
+its layout run.
