@@ -28,6 +28,21 @@ else ifneq ($(GRADE),)
 $(error GRADE=$(GRADE) names no speed grade, only 1250)
 endif
 
+# THE COMPACT DERIVATIVE
+# DERIVATIVE=compact does the same for release 1.4, the 1.0 GHz block in a smaller outline,
+# whose copies, floorplan, settings and build folder compact/compact.mk names.
+DERIVATIVE ?=
+COMPACT_RTL_PATCH = eco/row_cap.patch
+COMPACT_TB_PATCH = eco/row_cap_tb.patch
+ifeq ($(DERIVATIVE),compact)
+ifneq ($(GRADE),)
+$(error GRADE and DERIVATIVE name two configurations)
+endif
+include compact/compact.mk
+else ifneq ($(DERIVATIVE),)
+$(error DERIVATIVE=$(DERIVATIVE) names no derivative, only compact)
+endif
+
 RTL ?= $(BASE_RTL)
 GRADE_PATCH ?= grade_1250/speed.patch
 FUNC_SDC ?= constraints/func.sdc
@@ -89,7 +104,7 @@ SYNTH_INPUTS = $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 PLACE_NETLIST ?= build/place/vffn.v
 PLACE_DEF ?= build/place/vffn.def
 
-all: handoff check-views picture equiv-synth equiv-place early eco-all grade-all
+all: handoff check-views picture equiv-synth equiv-place early eco-all grade-all compact-all
 
 ci: bench eco-bench check-patches place equiv-place early check-floorplan
 
@@ -170,8 +185,9 @@ $(SIGNOFF_WORK)/bench.pass: $(SIGNOFF_WORK)/bench.sha
 
 # PATCH CHECK
 # The successor of check-eco-patches, which it runs first: then the row cap and the grade's
-# patch in that order on fresh copies of rtl/ of release 1.1. Each must apply exactly, and
-# the grade's must not be empty. GRADE_PATCH may name another patch.
+# patch in that order on fresh copies of rtl/ of release 1.1, and the compact derivative's
+# patches on copies of their own. Each must apply exactly, and the grade's must not be
+# empty. GRADE_PATCH may name another patch.
 check-patches: check-eco-patches
 	@test -s $(GRADE_PATCH) || { echo "PATCHES FAIL: $(GRADE_PATCH) is missing or empty"; exit 1; }
 	@rm -rf $(PATCH_CHECK_DIR)
@@ -180,6 +196,11 @@ check-patches: check-eco-patches
 	$(call apply_patch,$(ECO_RTL_PATCH),$(PATCH_CHECK_DIR))
 	$(call apply_patch,$(GRADE_PATCH),$(PATCH_CHECK_DIR))
 	@echo "PATCHES APPLY: $(ECO_RTL_PATCH) and then $(GRADE_PATCH) to rtl/ of release 1.1"
+	@mkdir -p $(PATCH_CHECK_DIR)/compact
+	@cp -r rtl tb $(PATCH_CHECK_DIR)/compact/
+	$(call apply_patch,$(COMPACT_RTL_PATCH),$(PATCH_CHECK_DIR)/compact)
+	$(call apply_patch,$(COMPACT_TB_PATCH),$(PATCH_CHECK_DIR)/compact)
+	@echo "PATCHES APPLY: $(COMPACT_RTL_PATCH) and $(COMPACT_TB_PATCH) to the compact derivative's copies"
 
 # THE SPEED GRADE FROM THE TOP
 # The grade's build and checks run in a make of their own with GRADE=1250, since the same
@@ -199,36 +220,59 @@ grade-all:
 grade-built:
 	$(GRADE_MAKE) $(GRADE_BUILT)
 
-# SIGN-OFF OF THE THREE RELEASES
-# The frozen design from synthesis to GDS, the metal-only change on it and the speed grade,
-# the project's own checks on each, then the sign-off command on each configuration, the
-# frozen design first. Only SIGNOFF PASS on all three with every own check passing is
-# signed off.
+# THE COMPACT DERIVATIVE FROM THE TOP
+# As the grade, in a make of its own with DERIVATIVE=compact
+COMPACT_MAKE = $(MAKE) DERIVATIVE=compact
+COMPACT_BUILT = synth gds handoff check-views
+COMPACT_CONFIG = signoff/vffn_compact.toml
+# Checks that the derivative adds to the own checks: its floorplan and outline, and
+# equivalence of each of its netlists
+COMPACT_CHECKS = check-floorplan equiv-synth equiv-place equiv-routed
+
+.PHONY: compact-all compact-built
+
+compact-all:
+	$(COMPACT_MAKE) $(COMPACT_BUILT) picture equiv-synth equiv-place equiv-routed early
+
+compact-built:
+	$(COMPACT_MAKE) $(COMPACT_BUILT)
+
+# SIGN-OFF OF THE FOUR RELEASES
+# The frozen design from synthesis to GDS, the metal-only change on it, the speed grade and
+# the compact derivative, the project's own checks on each, then the sign-off command on
+# each configuration, the frozen design first. Only SIGNOFF PASS on all four with every
+# own check passing is signed off.
+# The four-slot rate against fabric latency, on rtl/, and its bad inputs
+RATE_CHECKS = fetch-latency fetch-latency-bad
 OWN_CHECKS = clock-report metrics ir-estimate spare-map check-pin-access scan-sim xprop-sim xprop-gates engine-checks power
-BUILT = synth gds handoff check-views base-hashes eco-synth eco-plan eco-gds eco-handoff eco-check-views grade-built
+BUILT = synth gds handoff check-views base-hashes eco-synth eco-plan eco-gds eco-handoff eco-check-views grade-built \
+  compact-built
 
 # $(1) further options, $(2) output folder of the frozen design's run, $(3) that of the change's,
-# $(4) that of the grade's
+# $(4) that of the grade's, $(5) that of the derivative's
 define signoff_all
-$(MAKE) $(OWN_CHECKS)
+$(MAKE) $(OWN_CHECKS) $(RATE_CHECKS)
 $(MAKE) $(OWN_CHECKS) ECO=row_cap
 $(GRADE_MAKE) $(OWN_CHECKS) $(GRADE_CHECKS)
-@mkdir -p $(dir $(2)) $(dir $(3)) $(dir $(4)); set -o pipefail; status=0; \
+$(COMPACT_MAKE) $(OWN_CHECKS) $(COMPACT_CHECKS)
+@mkdir -p $(dir $(2)) $(dir $(3)) $(dir $(4)) $(dir $(5)); set -o pipefail; status=0; \
 $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(1) --out $(2) 2>&1 | tee $(2).log || status=1; \
 $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(1) --out $(3) 2>&1 | tee $(3).log || status=1; \
 $(SIGNOFF) run $(GRADE_CONFIG) -j $(THREADS) $(1) --out $(4) 2>&1 | tee $(4).log || status=1; \
-grep -h '^SIGNOFF' $(2).log $(3).log $(4).log; \
+$(SIGNOFF) run $(COMPACT_CONFIG) -j $(THREADS) $(1) --out $(5) 2>&1 | tee $(5).log || status=1; \
+grep -h '^SIGNOFF' $(2).log $(3).log $(4).log $(5).log; \
 exit $$status
 endef
 
 signoff: $(BUILT)
-	$(call signoff_all,,build/signoff/vffn,build/signoff/vffn_row_cap,build/signoff/vffn_1250)
+	$(call signoff_all,,build/signoff/vffn,build/signoff/vffn_row_cap,build/signoff/vffn_1250,build/signoff/vffn_compact)
 
 # RELEASE
 # The same build and checks, then the sign-off command's release bars, under which
 # nothing may stay open.
 release: $(BUILT)
-	$(call signoff_all,--release,build/signoff/release,build/signoff/release_row_cap,build/signoff/release_1250)
+	$(call signoff_all,--release,build/signoff/release,build/signoff/release_row_cap,build/signoff/release_1250,\
+	  build/signoff/release_compact)
 
 # COMMITTED VIEWS
 # The abstract, timing views and spare map under views/ are copies of the frozen design's
