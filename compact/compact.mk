@@ -27,7 +27,7 @@ CELL_AREA =
 FLOORPLAN_CHECK_AREA =
 
 # The placer sees row area only, and a density under the rows' average fill is ignored.
-# The cells fill about 64% of the free rows at the start and the lane region about 70%.
+# The cells fill 63.4% of the free rows at the start and 66.9% in the lane region (R18).
 PLACE_DENSITY = 0.72
 
 # The global route keeps 20% of M6 in reserve, not 25%: with 25% one M6 edge over the

@@ -194,8 +194,10 @@ foreach inst [$block getInsts] {
 
 # ROWS AND TAPS
 set tap_master TAPCELL_ASAP7_75t_L
-# Rows keep a halo from every macro, and the tap inserter places taps and
-# end caps on what is left.
+# Rows keep 1.3 um from every macro, the clearance of the channel rows, in place
+# of the 2 um halo of release 1.1: the placer sees only row area, and at 70% the
+# rows are worth more than the wider gap. The tap inserter places taps and end
+# caps on what is left.
 set halo 1.3
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance 25 \
   -halo_width_x $halo -halo_width_y $halo

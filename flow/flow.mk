@@ -88,10 +88,12 @@ $(PLACE_DIR)/vffn.odb: $(PLACE_DIR)/inputs.sha
 $(PLACE_DEF) $(PLACE_NETLIST): $(PLACE_DIR)/vffn.odb
 
 # FLOORPLAN CHECK
+# It checks the files as they stand and starts no stage, as the measurements below.
 # FLOORPLAN_DEF may name another floorplan, whose outline and start are then checked.
 FLOORPLAN_DEF ?= $(FLOORPLAN_DIR)/vffn.def
 
-check-floorplan: $(PLACE_DIR)/vffn.odb
+check-floorplan:
+	$(call need_inputs,$@,$(FLOORPLAN_DEF) $(PLACE_DEF) $(SCAN_DIR)/stitched.chains.rpt)
 	python3 flow/check_floorplan.py --platform $(PLATFORM_DIR) \
 	  --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) \
 	  --chains $(SCAN_DIR)/stitched.chains.rpt --utilization $(FLOORPLAN_UTILIZATION) \
