@@ -166,6 +166,37 @@ figure = "bench_capped_cycles_per_group_l200"
 max = 1916
 
 # FAULTS
+# Patches of rtl/ reach the change through its copies in build/eco, which the build
+# remakes with the row cap's patch on top.
+
+# The up engine's control clock held on by a stuck pipeline term
+[[fault]]
+patch = "tests/faults/mutant_pipe_any.patch"
+build = "make -s eco-rtl"
+command = "make engine-checks ECO=row_cap"
+says = "ENGINE CHECKS FAIL: up engine control clock ran while the engine was idle"
+
+# The accumulator read address loaded in first passes, which do not read
+[[fault]]
+patch = "tests/faults/mutant_read_addr.patch"
+build = "make -s eco-rtl"
+command = "make engine-checks ECO=row_cap"
+says = "ENGINE CHECKS FAIL: down engine accumulator read address moved in a cycle without a read"
+
+# The request valid register without its reset
+[[fault]]
+patch = "tests/faults/req_valid_reset.patch"
+build = "make -s eco-rtl"
+command = "make -s xprop-sim ECO=row_cap"
+says = "XPROP FAIL"
+
+# The request valid register back behind its unit's region gate, as a one-line change so
+# that the row cap's patch still applies to the copy exactly
+[[fault]]
+patch = "tests/faults/handshake_gate_row_request_1250.patch"
+build = "make eco-synth THREADS=3"
+command = "make xprop-synth ECO=row_cap"
+says = "reset edge 3: req_valid is x, not low"
 
 # A cap that admits a third outstanding request
 [[fault]]
