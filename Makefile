@@ -244,6 +244,8 @@ compact-built:
 # own check passing is signed off.
 # The four-slot rate against fabric latency, on rtl/, and its bad inputs
 RATE_CHECKS = fetch-latency fetch-latency-bad
+# Equivalence of the frozen design's synthesized, placed and routed netlists with rtl/
+FROZEN_EQUIV = equiv-synth equiv-place equiv-routed
 OWN_CHECKS = clock-report metrics ir-estimate spare-map check-pin-access scan-sim xprop-sim xprop-gates engine-checks power
 BUILT = synth gds handoff check-views base-hashes eco-synth eco-plan eco-gds eco-handoff eco-check-views grade-built \
   compact-built
@@ -251,8 +253,8 @@ BUILT = synth gds handoff check-views base-hashes eco-synth eco-plan eco-gds eco
 # $(1) further options, $(2) output folder of the frozen design's run, $(3) that of the change's,
 # $(4) that of the grade's, $(5) that of the derivative's
 define signoff_all
-$(MAKE) $(OWN_CHECKS) $(RATE_CHECKS)
-$(MAKE) $(OWN_CHECKS) ECO=row_cap
+$(MAKE) $(OWN_CHECKS) $(RATE_CHECKS) $(FROZEN_EQUIV)
+$(MAKE) $(OWN_CHECKS) ECO=row_cap eco-equiv-synth
 $(GRADE_MAKE) $(OWN_CHECKS) $(GRADE_CHECKS)
 $(COMPACT_MAKE) $(OWN_CHECKS) $(COMPACT_CHECKS)
 @mkdir -p $(dir $(2)) $(dir $(3)) $(dir $(4)) $(dir $(5)); set -o pipefail; status=0; \
