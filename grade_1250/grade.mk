@@ -43,9 +43,11 @@ SYNTH_AIM = 0.95
 # global route, with free tracks left, so M6 keeps 20%.
 GROUTE_ADJUSTMENTS = M6 0.2
 
-# Sign-off read 2.9 ps of hold slack at FF where the route's own timing read 4.1, and a
-# chip's flat timing reads hold inside a block a few ps worse than the block alone, so the
-# ECO stage repairs hold on the routed database to 10 ps.
+# The ECO stage on the routed database repairs hold to 7 ps of slack by the route's own
+# timing, and runs unless setup is met and hold at FF already has that much. Sign-off read
+# 2.9 ps of hold slack at FF where the route read 4.1, and a chip's flat timing reads hold
+# inside a block a few ps worse than the block alone, so the margin is the 5 ps of release
+# 1.1's repair plus the difference between the two timers.
 ECO_HOLD_MARGIN = 7
 VIEW_FUNC_PERIOD = 800
 
