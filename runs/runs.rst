@@ -196,3 +196,23 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 6,293.0
      - r17_grade_drc_draws.rst
+   * - R18
+     - compact derivative, row cap RTL at 1.0 ns, 32,923 cells
+     - first synthesis; three floorplans of the 352-row outline to global route (F2 kept)
+     - +45.2 (global route, F2)
+     - 0
+     - +6.8
+     - 0
+     - n/a
+     - 5,517.2 at the floorplan
+     - r18_compact_floorplans.rst
+   * - R19
+     - as R18, F2, hold repaired to 7 ps in the ECO stage
+     - GDS, views and own checks; sign-off of ``vffn_compact`` with ``--record``
+     - +64.1
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 6,217.6
+     - r19_compact_signoff.rst

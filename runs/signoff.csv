@@ -59,3 +59,25 @@ vffn_1250,setup_slack_ns,0.041409
 vffn_1250,synth_cells,33825
 vffn_1250,timed_endpoints,34285
 vffn_1250,wire_length_um,208501
+vffn_compact,bench_capped_cycles_per_group_l0,1120
+vffn_compact,bench_capped_cycles_per_group_l100,1516
+vffn_compact,bench_capped_cycles_per_group_l200,1916
+vffn_compact,bench_capped_derived_cycles_per_group_l0,1120
+vffn_compact,bench_capped_derived_cycles_per_group_l100,1516
+vffn_compact,bench_capped_derived_cycles_per_group_l200,1916
+vffn_compact,bench_cycles_per_group,1036.3
+vffn_compact,bench_idle_from_ns,2436
+vffn_compact,bench_idle_to_ns,22436
+vffn_compact,cell_area_um2,6217.55
+vffn_compact,core_area_um2,14452.2
+vffn_compact,die_area_um2,14720.2
+vffn_compact,excepted_endpoints,774
+vffn_compact,exceptions,4
+vffn_compact,hold_slack_ns,0.008337
+vffn_compact,max_delays_ns,2.75
+vffn_compact,period_ns,1
+vffn_compact,power_mw,80.1669
+vffn_compact,setup_slack_ns,0.06413
+vffn_compact,synth_cells,32923
+vffn_compact,timed_endpoints,34273
+vffn_compact,wire_length_um,197644
