@@ -17,7 +17,12 @@ of work asks of an ECO (E-6). The plan of the speed grade of release 1.3, the bl
 out afresh under a locked testbench, was read against the released RTL, bench,
 specification, interface note, constraints and sign-off configurations, and four more
 cases were found (F-1 to F-4). Each changed the plan, and the specification's section
-Speed grade 1250 carries the fixes.
+Speed grade 1250 carries the fixes. A reading of release 1.3 as landed found four minor cases
+(G-1 to G-4), fixed in release 1.4. The plan of the compact derivative of release 1.4,
+the 1.0 GHz block with the function of release 1.2.1 in at most 15,234 um2 of die, was
+read against the statement of work, the released specification, flow scripts, abstract
+and run records, and three more cases were found (H-1 to H-3). Each changed the plan, and
+the specification's section Compact derivative carries the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +312,66 @@ Speed grade 1250 carries the fixes.
        are carried unchanged into the configuration of ``vffn_1250``.
      - the capped figures of ``all_survive``, measured by the locked bench on the grade,
        as goals of ``vffn_1250``
+   * - G-1
+     - The README was about 30,000 characters, with every release's history and the
+       full open list, where the statement of work asks for a short README.
+     - minor
+     - The README keeps what the design is, the picture, targets against results for
+       each configuration with their runs, how to build and sign off, and the open
+       items in a line or two. Histories and the open items in full are in
+       doc/release_notes.rst.
+     - README.rst and doc/release_notes.rst
+   * - G-2
+     - ``grade_1250/grade.mk`` said that the ECO stage repairs hold to 10 ps, and set
+       ``ECO_HOLD_MARGIN`` to 7.
+     - minor
+     - The comment says what the setting does: hold is repaired on the routed database
+       to 7 ps by the route's own timing.
+     - ``grade_1250/grade.mk``
+   * - G-3
+     - The grade has 75 flops on the root clock, 51 spares and 24 others.
+     - minor
+     - The 24 are named with their reason in the specification (Flops on the root
+       clock): 23 load on every edge and have no enable to gate (region and read
+       enables, the reset synchronizer, ``valid_seen``), as in release 1.1, and
+       ``row_cap`` is clocked by ``clk`` in the RTL of release 1.2.1. The derivative has
+       the same 24, since its RTL is that of release 1.2.1, and none can be gated
+       without a change of RTL.
+     - ``make metrics`` on each layout (the derivative 99.14%, R19)
+   * - G-4
+     - Full rate up to a fetch latency of 233 cycles and the 200-cycle guarantee rested
+       on the derivation and a sweep outside the committed runs.
+     - minor
+     - ``tests/fetch_latency_tb.sv`` drives an all-survive token through the RTL at
+       L = 200, 233, 240 and 250 and holds the request spacing to (L + 279) / 4 within
+       0.1 cycles. Three slots or a credit one cycle late fail it at 233.
+     - ``make fetch-latency fetch-latency-bad`` (CI and ``make release``)
+   * - H-1
+     - Under 15,234 um2 of die the starting utilization is at least about 68%, and the
+       floorplan check held 54% within 1%.
+     - serious
+     - The derivative's specification states its own start from its outline (70.3% at
+       352 rows). The floorplan check takes the target as a setting (54% by default)
+       and measures the start on the floorplan's own core. The README says that the
+       derivative's outline differs from the statement's 54% by design.
+     - ``make DERIVATIVE=compact check-floorplan`` (CI), shown failing on the released
+       400-row floorplan (CI and the fault ``released_floorplan`` of ``vffn_compact``)
+   * - H-2
+     - The released floorplan script fixes 54%, the macro arrangement and the pin spans,
+       and the flow names it in its recipe, so a 352-row core through it would need a
+       false cell area, which the check would then read as 54%.
+     - serious
+     - ``FLOORPLAN_SCRIPT`` names the floorplan script, with the released script as
+       default, in a commit of its own. ``compact/floorplan.tcl`` fixes the 352-row
+       outline and reads its own netlist's area, as the check does.
+     - the release run of release 1.4 (R20): the three released layouts hash as in R16;
+       the derivative's floorplan log and check read the same netlist area (5,517.2 um2)
+   * - H-3
+     - The placer sees row area only, so the cells fill about 64% of the rows at the
+       start, not 56%, and a placement density under that is ignored.
+     - serious
+     - Placement density 0.72, set above the rows' fill with its reason. Halo rows are
+       recovered to a clearance of 1.3 um. An outline is accepted only with no
+       global-route overflow, the lane region included.
+     - run R18 (three floorplans: fill 63.4% of the rows, 66.9% in the lane region, no
+       overflow in F2, which was kept)

@@ -699,3 +699,149 @@ on. ``grade_1250/views/`` holds the committed copies of the grade's abstract, ti
 models and spare map, which ``make GRADE=1250 views-commit`` refreshes and sign-off's
 rebuilt check of ``vffn_1250`` compares with every build. ``make GRADE=1250
 check-pin-access`` routes the wrapper die to that committed abstract.
+
+Compact derivative
+------------------
+
+Release 1.4 (``vffn_compact``) is the 1.0 GHz block with the function of release 1.2.1
+in a smaller slot: a die of 153.144 x 96.120 um (14,720 um2, 22.7% less than release
+1.1). It keeps the port list, the edge and layer of every signal pin and the order of the
+pins along each edge, which sign-off's frozen check of ``vffn_compact`` holds to the
+start file of release 1.0. The pin places, the outline, the supply straps and the
+abstract are its own, so a chip that changes from release 1.1 to the derivative must
+move the slot and route to the new pin places, but not reorder a bus. It is laid out
+afresh from its own netlist, so every mask differs from release 1.1, and its netlist,
+parasitics, GDS, timing models and spare map are its own. The figures come from the
+derivative's record run (R19) and its release run (R20), which built the same layout.
+
+Pins
+~~~~
+
+Pins sit on the die edge, at y = 96.12 um on the north edge, x = 153.14 um on the east
+edge and y = 0 on the south edge, on the layers of release 1.1. Buses alternate between
+their two layers bit by bit, and east pins beside the flush ``u_dn_buf1`` are on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - span (um), release 1.1
+     - span (um), derivative
+   * - ``wgt_tdata[255:0]``, ``wgt_tvalid``, ``wgt_tlast``, ``wgt_tready``
+     - north
+     - x = 0.68 to 84.40
+     - x = 0.64 to 62.94
+   * - ``req_index[11:0]``, ``req_valid``, ``req_ready``
+     - north
+     - x = 84.88 to 91.36
+     - x = 63.44 to 69.90
+   * - ``row_tvalid``, ``row_tlast``, ``row_tready``, ``row_tdata[127:0]``
+     - north
+     - x = 91.86 to 170.70
+     - x = 70.42 to 149.26
+   * - ``act_tdata[63:0]``, ``act_tuser``, ``act_tvalid``, ``act_tlast``, ``act_tready``
+     - east
+     - y = 54.92 to 105.17
+     - y = 48.40 to 92.24
+   * - ``res_tdata[63:0]``, ``res_tuser``, ``res_tvalid``, ``res_tlast``, ``res_tready``
+     - east
+     - y = 3.90 to 54.16
+     - y = 3.85 to 47.76
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - south
+     - x = 1.79 to 19.28
+     - x = 1.79 to 19.28
+
+The weight pins stand 0.239 um apart (0.478 um on each layer), against 0.323 um in
+release 1.1, and the east pins 0.655 um apart.
+
+Supplies
+~~~~~~~~
+
+The grid has the structure and pitch of release 1.1, so the derivative's supply pins are
+28 M9 straps of each rail (32 in release 1.1) at the same 5.4 um pitch, each over the
+full height of the die.
+
+Power
+~~~~~
+
+``make DERIVATIVE=compact power`` gives, at TT (0.7 V, 25 C) and 1.0 GHz, with the
+activity of the same testbench runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - standard cells
+     - memories (estimate)
+     - total (estimate)
+   * - full load (25% density)
+     - 20.77 mW
+     - 36.36 mW
+     - 57.13 mW
+   * - 10% density
+     - 15.51 mW
+     - 14.96 mW
+     - 30.47 mW
+   * - idle
+     - 0.56 mW
+     - 1.29 mW
+     - 1.84 mW
+
+Idle is 2.7% and 10% density 74.7% of the full-load standard-cell power. Sign-off's
+power check gives 80.1 mW at full load, as for release 1.1, in 77% of the area. The
+block's own static drop, with every strap held at the supply, is 0.51% on ``VDD`` and 0.57% on ``VSS`` by
+sign-off's ir check and 0.67% on ``VDD`` and 0.72% on ``VSS`` by ``make DERIVATIVE=compact
+ir-estimate``. We allot the derivative 0.8% per rail, as for the other releases.
+
+Test and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative has its own 16 chains, stitched by location on its layout (502 to 503
+flops, 8,040 in all), and its own spare cells by the rule of release 1.1: 630 cells in 45
+clusters, all free. Of its 8,040 flops, 7,971 sit behind a clock gate (99.14%), and the
+45 spare flops and the 24 registers named in the specification (Flops on the root
+clock) are on the root clock.
+
+Timing views
+~~~~~~~~~~~~
+
+The models keep the form given under Timing views, with the derivative's own clock tree.
+The tree is shorter, so a chip that balances its tree with the model of release 1.1 and
+takes the derivative must balance again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - minimum period
+     - clock tree delay, min and max
+     - mean arrival at the registers
+     - worst port slack, setup and hold
+   * - SS
+     - 950.3 ps
+     - 183.1 and 241.7 ps
+     - 219.1 ps
+     - 229.8 and 89.1 ps
+   * - TT
+     - 671.7 ps
+     - 137.0 and 180.4 ps
+     - 162.7 ps
+     - 321.7 and 60.8 ps
+   * - FF
+     - 536.3 ps
+     - 109.9 and 145.6 ps
+     - 130.5 ps
+     - 339.0 and 41.8 ps
+
+Views
+~~~~~
+
+``make DERIVATIVE=compact handoff`` writes the views into ``build/compact/handoff/`` under
+the file names of release 1.1, and ``make DERIVATIVE=compact check-views`` reads every one
+back. ``compact/views/`` holds the committed abstract, timing models and spare map, which
+``make DERIVATIVE=compact views-commit`` refreshes and sign-off's rebuilt check of
+``vffn_compact`` compares with every build. ``make DERIVATIVE=compact check-pin-access``
+routes a wrapper die to the committed abstract.

@@ -801,3 +801,113 @@ The compact derivative (release 1.4) is built from rtl/ with ``eco/row_cap.patch
 synthesized netlist has the same 24 registers on the root clock and 7,971 of its 7,995
 flops behind gates, and the figure of its layout, spare flops included, is recorded with
 its layout run.
+
+Compact derivative
+------------------
+
+Release 1.4 (``vffn_compact``) is the 1.0 GHz block with the function and cycle behaviour
+of release 1.2.1 (``row_cap`` in bit 37, reset 0, as ordinary logic) in a smaller slot:
+the same ports, pin edges, pin layers and pin order along each edge as release 1.0, in a
+1.6:1 outline with its long side north and a die of at most 15,234 um2, 80% of release
+1.1's. It is laid out afresh from its own netlist on a floorplan of its own. Releases
+1.1, 1.2.1 and 1.3 stay as they are beside it.
+
+Its RTL is a copy of rtl/ with ``eco/row_cap.patch`` in build/compact, and its bench the
+bench of release 1.2.1 (tb/ with ``eco/row_cap_tb.patch``), unchanged. compact/ holds its
+design file, make include, floorplan script and committed views, and its SDC is that of
+constraints/. ``make DERIVATIVE=compact TARGET`` runs any stage or own check on it, and
+``signoff/vffn_compact.toml`` signs it off. The speed grade's lane patch is not taken,
+because no path at 1.0 GHz needs it (R18, R19).
+
+Targets
+~~~~~~~
+
+The locked limits are those of release 1.1 but for the die area, at most 15,234 um2. The
+project's own targets are also those of release 1.1 (insertion delay at most 350 ps, skew
+at most 80 ps, SLVT at most 35%, at least 90% of flops gated, idle power at most 15% and
+10% density at most 80% of full load), except the starting utilization, which the
+outline sets. The capped-spacing goals of release 1.2.1 (1,120, 1,516 and 1,916 cycles a
+group) carry over, because the slot life stays L + 279 cycles.
+
+Outline
+~~~~~~~
+
+The statement of work's 54% start is the planning figure of the releases at 54%, and a
+die under the limit cannot keep it. With the derivative's netlist (5,517.2 um2 of cells
+with flops at scan-flop area) and the macros (4,654.8 um2), rows still in steps of eight:
+
+=========== ================= =========== =========== =========== ==================
+rows        core (um)         core area   start       die area    against release 1.1
+=========== ================= =========== =========== =========== ==================
+400 (1.1)   173.50 x 108.00   18,738 um2  54.3%       19,043 um2
+360         155.52 x 97.20    15,117 um2  67.3%       15,391 um2  -19.2%, over the limit
+352         152.06 x 95.04    14,452 um2  70.4%       14,720 um2  -22.7%
+=========== ================= =========== =========== =========== ==================
+
+Under 15,234 um2 the start is at least about 68% (360 rows in a core narrowed to
+153.9 um), and 55% would need a die of about 18,800 um2. The derivative takes 352 rows by
+2,816 sites, and its start is 70.38% by its own netlist, which the floorplan check holds
+to 70.3% within 1%. The outline differs from the statement's 54% by design, and the
+other configurations keep 54%. The floorplan script fixes the rows and reads the
+netlist's area, and the floorplan check measures the same netlist on the floorplan's own
+core.
+
+The placer sees row area only. After the macros, the rows lost to macro halos net of
+channel rows and the taps, 8,972 um2 of rows are free, so the cells fill 63.4% of them at
+the start and 68.6% in the final layout (release 1.1: 43.7%). The lane region west of the
+row buffers has 5,077 um2 of rows for 3,397 um2 of cells, 66.9% at the start and 72.0% at
+the end. Placement density is set to 0.72, above the average fill, since the placer
+ignores a target under it.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement of release 1.1 follows the data flow, and the smaller core keeps it. R18
+judged three floorplans at placement and global route and kept the second:
+
+- The north edge is 152.1 um. The four row buffers and their two 12 um channels take
+  90.9 um of it at the east, which leaves 61.1 um for the 16 lane columns (3.82 um each,
+  against 5.2 um), so the lanes run down the full height of the west side. The 256
+  weight pins stand 0.239 um apart over the lanes in lane order.
+- The output accumulators keep their place on the south edge, 14 um from the east edge,
+  and the activation copies stand back to back west of them. The band between the row
+  buffers and the accumulators is 19.4 um high (32.4 um in release 1.1) and holds the
+  up and down engines with no overflow. Flushing ``u_out_acc3`` with the east edge
+  widened the space beside the up copy but cost 8 ps of setup after repair (F3).
+- Rows keep 1.3 um from every macro, not the 2.0 um halo of release 1.1, which gives the
+  placer 240 um2 more rows. Every row still has a tap within 30 um.
+- The global route keeps 20% of M6 in reserve, not 25%. With 25% one M6 edge over the
+  output accumulators' macro grid went a track over with free tracks beside it (F1).
+- North pins on M5 and M7 and east pins on M4 and M6 keep their order, with ``act_*`` on
+  the upper half of the east edge and ``res_*`` on the lower, and pins beside the flush
+  ``u_dn_buf1`` on M6 only. ``clk``, ``rst_n`` and the scan ports stay at the west end of
+  the south edge.
+- The grid keeps its structure and pitch, with 28 M9 straps of each rail in place of 32.
+- Spares follow the rule of release 1.1 on the smaller die: 630 cells in 45 clusters
+  (658 in 47), with a spare scan flop within 10.1 um of 95% of the registers and 15.8 um
+  of the farthest (11.1 and 34.0 um in release 1.1).
+
+Timing and area
+~~~~~~~~~~~~~~~
+
+The smaller core shortens the broadcast and the north-to-south paths, and the tree from
+the south-west corner: insertion 218.4 to 271.8 ps and skew 53.4 ps at SS, against 240.3
+to 301.2 ps and 60.9 ps in release 1.1. The worst paths stay inside the gate lanes (the
+product from the broadcast leaves and the accumulate), and sign-off reads +64.1 ps of
+setup at SS and +8.3 ps of hold at FF, with hold repaired to 7 ps on the routed database
+(R19). The layout holds 6,217.6 um2 of cells, 12.7% more than the floorplan's 5,517.2,
+against 10.8% in release 1.1.
+
+=============================== ============== ==============
+figure                          release 1.1    derivative
+=============================== ============== ==============
+die                             19,043 um2     14,720 um2
+core                            18,738 um2     14,452 um2
+cells at the floorplan          5,504.1 um2    5,517.2 um2
+start, cells and macros         54.21%         70.38%
+free rows at the start          13,020 um2     8,972 um2
+fill of the free rows, start    43.7%          63.4%
+cells in the final layout       6,096.3 um2    6,217.6 um2
+=============================== ============== ==============
+
+The die is 514 um2 (3.4%) under the limit of 15,234 um2.
