@@ -79,6 +79,24 @@ F1's overflow was one M6 edge over ``u_out_acc3`` (136.8, 9.7 um), capacity 2 an
 M8 via stacks take M6 tracks. The grade met the same edge in release 1.3. F2's reserve
 of 20% on M6 clears it; M6 use is 22.4% after repair, and no layer is above 31%.
 
+``scripts/route_map.py`` maps the global route's guides over the 0.57 um gcells as a
+share of the M2 to M7 tracks (M5 to M7 over a macro). It counts every guide through a
+gcell as one track, so gcells at pins, where guides stack on M2 and M3, read over 100%
+while the router's own count has no overflow; the map shows where demand gathers, not
+overflow. runs/route_map_compact.png is F2's (grey: macros, white: under 20%, yellow to
+red: 20% to 100% and over)::
+
+  F1 lane region   18252 gcells  mean  39.8%  99th  88.8%  max 120.2%  over 50% 6161
+  F1 east          27209 gcells  mean  20.4%  99th  76.5%  max 138.1%  over 50% 3034
+  F2 lane region   18252 gcells  mean  39.6%  99th  88.8%  max 127.0%  over 50% 6138
+  F2 east          27209 gcells  mean  20.5%  99th  76.5%  max 148.2%  over 50% 3043
+  F3 lane region   18252 gcells  mean  38.5%  99th  84.7%  max 114.7%  over 50% 5286
+  F3 east          27209 gcells  mean  18.1%  99th  76.5%  max 121.3%  over 50% 2656
+
+The lane region carries twice the east's demand in every floorplan, spread evenly under
+the weight pins, with its densest gcells in the middle of the lane region. In the east the demand gathers in the band under the row buffers and in the
+accumulators' channels, which the router holds without overflow.
+
 Before repair the worst paths of F2 are inside the lanes: the accumulate from the
 product register (-57.4 ps, lane 14) and the product from the broadcast leaves. After
 global route the worst are the lane product from ``leaf[56]`` (+45.2 ps), the lane
