@@ -94,8 +94,9 @@ red: 20% to 100% and over)::
   F3 east          27209 gcells  mean  18.1%  99th  76.5%  max 121.3%  over 50% 2656
 
 The lane region carries twice the east's demand in every floorplan, spread evenly under
-the weight pins, with its densest gcells in the middle of the lane region. In the east the demand gathers in the band under the row buffers and in the
-accumulators' channels, which the router holds without overflow.
+the weight pins, with its densest gcells in the middle of the lane region. In the east
+the demand gathers in the band under the row buffers and in the accumulators' channels,
+which the router holds without overflow.
 
 Before repair the worst paths of F2 are inside the lanes: the accumulate from the
 product register (-57.4 ps, lane 14) and the product from the broadcast leaves. After
