@@ -799,8 +799,9 @@ every edge, so no synthesis setting can put them behind a gate.
 
 The compact derivative (release 1.4) is built from rtl/ with ``eco/row_cap.patch`` only. Its
 synthesized netlist has the same 24 registers on the root clock and 7,971 of its 7,995
-flops behind gates, and the figure of its layout, spare flops included, is recorded with
-its layout run.
+flops behind gates. Its layout has 69 flops on the root clock, its 45 spare flops and the
+same 24, with 7,971 of 8,040 behind gates (99.14%, R19). None of the 24 is gated there,
+because the derivative's RTL is that of release 1.2.1 and only ``row_cap`` has an enable.
 
 Compact derivative
 ------------------
