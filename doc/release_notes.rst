@@ -56,6 +56,15 @@ routing, the ECO stage on the routed database, GDS and views.
   (``make fetch-latency``), the RTL faults in the row cap's configuration, and the
   frozen design's equivalence jobs in ``make release``.
 
+Release 1.4 is commit 6e247df. ``make release`` on a fresh clone of it, with an empty
+build folder beside the locked limits, ended in SIGNOFF PASS for ``vffn``,
+``vffn-row_cap``, ``vffn_1250`` and ``vffn_compact`` under sign-off's release bars, with
+every own check passing (run R20, 108 minutes on 8 threads). The final DEF and GDS of the
+three released configurations are byte-identical to those of R16, and the derivative's
+to those of R19, the run that recorded its figures. Seven further drc draws on the
+derivative's GDS were clean and reached 108 of its 160 windows (R21). Later commits add
+run records and documents and change no built file.
+
 Release 1.3
 -----------
 

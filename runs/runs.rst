@@ -216,3 +216,25 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 6,217.6
      - r19_compact_signoff.rst
+   * - R20
+     - the four configurations, release 1.4
+     - ``make release`` from a fresh clone of 6e247df: all four SIGNOFF PASS at the release
+       bars, released layouts equal to R16, the derivative's equal to R19
+     - +64.1 (derivative)
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 6,217.6
+     - r20_release_1_4.rst
+   * - R21
+     - as R20, the derivative
+     - seven further seeded draws of sign-off's drc check on the derivative's GDS, all
+       clean, 108 of 160 windows checked
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 6,217.6
+     - r21_compact_drc_draws.rst
