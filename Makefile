@@ -110,7 +110,8 @@ ci: bench eco-bench check-patches place equiv-place early check-floorplan
 
 synth: $(SYNTH_NETLIST)
 
-$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),$(TOOL_VERSIONS)$(if $(SYNTH_AIM), aim $(SYNTH_AIM))))
+$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha,$(SYNTH_INPUTS),\
+  $(TOOL_VERSIONS)$(if $(SYNTH_AIM), aim $(SYNTH_AIM)) $(MACRO_MASTERS)))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(SYNTH_DIR))
@@ -122,7 +123,7 @@ synth-lanes4: $(SYNTH_DIR)/lanes4/vffn.v
 	  echo "SPARSE_LANES=$$lanes"; grep -A 3 '^total' $$report; \
 	done
 
-$(eval $(call content_stamp,$(SYNTH_DIR)/lanes4/inputs.sha,$(SYNTH_INPUTS),$(TOOL_VERSIONS) SPARSE_LANES=4))
+$(eval $(call content_stamp,$(SYNTH_DIR)/lanes4/inputs.sha,$(SYNTH_INPUTS),$(TOOL_VERSIONS) SPARSE_LANES=4 $(MACRO_MASTERS)))
 
 $(SYNTH_DIR)/lanes4/vffn.v: $(SYNTH_DIR)/lanes4/inputs.sha | $(SYNTH_NETLIST)
 	$(call synthesize,$(SYNTH_DIR)/lanes4,SPARSE_LANES=4)

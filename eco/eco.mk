@@ -63,7 +63,7 @@ cap-mutants: $(ECO_RTL) $(ECO_TB)
 eco-synth: $(ECO_NETLIST)
 
 $(eval $(call content_stamp,$(ECO_SYNTH_DIR)/inputs.sha,\
-  $(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS)))
+  $(ECO_RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) $(MACRO_MASTERS)))
 
 $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(ECO_SYNTH_DIR),,$(ECO_RTL))
@@ -108,7 +108,7 @@ eco-final: $(ECO_FINAL_DIR)/vffn.odb
 eco-gds: $(ECO_GDS)
 
 $(eval $(call content_stamp,$(ECO_WORK)/inputs.sha,\
-  $(FINAL_DIR)/vffn.odb $(ECO_CHANGES) $(ECO_SCRIPTS) $(FLOW_SETUP) $(FLOW_CORNERS) $(TIMING_SDC)))
+  $(FINAL_DIR)/vffn.odb $(ECO_CHANGES) $(ECO_SCRIPTS) $(FLOW_SETUP) $(FLOW_CORNERS) $(TIMING_SDC),$(MACRO_MASTERS)))
 
 $(ECO_FINAL_DIR)/vffn.odb: $(ECO_WORK)/inputs.sha
 	$(call run_stage,flow/metal_apply.tcl,$(ECO_WORK)/apply.log,\

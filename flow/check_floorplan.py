@@ -43,11 +43,10 @@ class Failures:
         return condition
 
 
-def read_sizes(platform):
+def read_sizes(platform, masters):
     sizes = {}
     files = glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_*.lef"))
-    files += [os.path.join(platform, "lef", name + ".lef")
-              for name in ("fakeram7_128x64", "fakeram_256x64", "fakeregfile_128x64")]
+    files += [os.path.join(platform, "lef", name + ".lef") for name in masters]
     for path in files:
         master = None
         with open(path) as lef:
@@ -175,13 +174,14 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--chains", required=True, help="chain report of the scan stitch")
+    parser.add_argument("--masters", required=True, nargs="+", help="memory masters of the netlist")
     parser.add_argument("--cell-area", type=float, help="cell area that sized the outline, if overridden")
     parser.add_argument("--utilization", type=float, default=UTILIZATION,
                         help="starting utilization of the outline, held within 1%%")
     arguments = parser.parse_args()
 
     failures = Failures()
-    sizes = read_sizes(arguments.platform)
+    sizes = read_sizes(arguments.platform, arguments.masters)
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
 

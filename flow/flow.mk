@@ -15,6 +15,13 @@ MODE_SDC_DIR ?= constraints
 # Period of the func mode in ps, which the view check expects in the mode's SDC
 VIEW_FUNC_PERIOD ?= 1000
 
+# MACROS
+# Memory masters, the M5 strap count of each master's grid, and the mW that the IR estimate
+# adds to each master's Liberty power at 1.0 GHz
+MACRO_MASTERS ?= fakeram7_128x64 fakeram_256x64 fakeregfile_128x64
+MACRO_STRAPS ?= fakeram7_128x64 14 fakeram_256x64 14 fakeregfile_128x64 7
+MACRO_EXTRA_MW ?= fakeram_256x64 3.0 fakeram7_128x64 2.0 fakeregfile_128x64 2.0
+
 FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
 SCAN_DIR = $(FLOW_BUILD)/scan
 PDN_DIR = $(FLOW_BUILD)/pdn
@@ -26,7 +33,7 @@ FLOW_SETUP = flow/setup.tcl
 FLOW_CORNERS = flow/corners.tcl
 TIMING_SDC = $(FLOW_SDC) $(dir $(FLOW_SDC))vffn.sdc
 
-export PLATFORM_DIR THREADS
+export PLATFORM_DIR THREADS MACRO_MASTERS MACRO_STRAPS
 
 .PHONY: floorplan pdn place check-floorplan picture
 
@@ -43,7 +50,7 @@ endef
 
 # FLOORPLAN
 $(eval $(call content_stamp,$(FLOORPLAN_DIR)/inputs.sha,\
-  $(FLOW_NETLIST) $(FLOORPLAN_SCRIPT) $(FLOW_SETUP),$(CELL_AREA)))
+  $(FLOW_NETLIST) $(FLOORPLAN_SCRIPT) $(FLOW_SETUP),$(CELL_AREA) $(MACRO_MASTERS)))
 
 $(FLOORPLAN_DIR)/vffn.odb: $(FLOORPLAN_DIR)/inputs.sha
 	$(call run_stage,$(FLOORPLAN_SCRIPT),$(FLOORPLAN_DIR)/floorplan.log,\
@@ -52,7 +59,7 @@ $(FLOORPLAN_DIR)/vffn.odb: $(FLOORPLAN_DIR)/inputs.sha
 
 # SCAN SWAP
 $(eval $(call content_stamp,$(SCAN_DIR)/swap.sha,\
-  $(FLOORPLAN_DIR)/vffn.odb flow/scan_swap.tcl $(FLOW_SETUP)))
+  $(FLOORPLAN_DIR)/vffn.odb flow/scan_swap.tcl $(FLOW_SETUP),$(MACRO_MASTERS)))
 
 $(SCAN_DIR)/swapped.odb: $(SCAN_DIR)/swap.sha
 	$(call run_stage,flow/scan_swap.tcl,$(SCAN_DIR)/scan_swap.log,\
@@ -60,7 +67,7 @@ $(SCAN_DIR)/swapped.odb: $(SCAN_DIR)/swap.sha
 
 # POWER GRID
 $(eval $(call content_stamp,$(PDN_DIR)/inputs.sha,\
-  $(SCAN_DIR)/swapped.odb flow/pdn.tcl $(FLOW_SETUP)))
+  $(SCAN_DIR)/swapped.odb flow/pdn.tcl $(FLOW_SETUP),$(MACRO_MASTERS) $(MACRO_STRAPS)))
 
 $(PDN_DIR)/vffn.odb: $(PDN_DIR)/inputs.sha
 	$(call run_stage,flow/pdn.tcl,$(PDN_DIR)/pdn.log,\
@@ -68,7 +75,7 @@ $(PDN_DIR)/vffn.odb: $(PDN_DIR)/inputs.sha
 
 # SCAN STITCH
 $(eval $(call content_stamp,$(SCAN_DIR)/stitch.sha,\
-  $(PDN_DIR)/vffn.odb flow/scan_stitch.tcl flow/spares.tcl $(FLOW_SETUP),$(PLACE_DENSITY)))
+  $(PDN_DIR)/vffn.odb flow/scan_stitch.tcl flow/spares.tcl $(FLOW_SETUP),$(PLACE_DENSITY) $(MACRO_MASTERS)))
 
 $(SCAN_DIR)/stitched.odb: $(SCAN_DIR)/stitch.sha
 	$(call run_stage,flow/scan_stitch.tcl,$(SCAN_DIR)/scan_stitch.log,\
@@ -77,7 +84,7 @@ $(SCAN_DIR)/stitched.odb: $(SCAN_DIR)/stitch.sha
 
 # PLACEMENT
 $(eval $(call content_stamp,$(PLACE_DIR)/inputs.sha,\
-  $(SCAN_DIR)/stitched.odb flow/place.tcl $(TIMING_SDC) $(FLOW_CORNERS),$(PLACE_DENSITY)))
+  $(SCAN_DIR)/stitched.odb flow/place.tcl $(TIMING_SDC) $(FLOW_CORNERS),$(PLACE_DENSITY) $(MACRO_MASTERS)))
 
 $(PLACE_DIR)/vffn.odb: $(PLACE_DIR)/inputs.sha
 	$(call run_stage,flow/place.tcl,$(PLACE_DIR)/place.log,\
@@ -97,7 +104,7 @@ check-floorplan:
 	python3 flow/check_floorplan.py --platform $(PLATFORM_DIR) \
 	  --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) \
 	  --chains $(SCAN_DIR)/stitched.chains.rpt --utilization $(FLOORPLAN_UTILIZATION) \
-	  $(if $(FLOORPLAN_CHECK_AREA),--cell-area $(FLOORPLAN_CHECK_AREA))
+	  --masters $(MACRO_MASTERS) $(if $(FLOORPLAN_CHECK_AREA),--cell-area $(FLOORPLAN_CHECK_AREA))
 
 # PICTURE
 picture: $(FLOW_BUILD)/final/vffn.png
@@ -129,7 +136,7 @@ gds: $(FINAL_GDS)
 
 # CLOCK TREE
 $(eval $(call content_stamp,$(CTS_DIR)/inputs.sha,\
-  $(PLACE_DIR)/vffn.odb flow/cts.tcl $(FLOW_CORNERS) $(TIMING_SDC)))
+  $(PLACE_DIR)/vffn.odb flow/cts.tcl $(FLOW_CORNERS) $(TIMING_SDC),$(MACRO_MASTERS)))
 
 $(CTS_DIR)/vffn.odb: $(CTS_DIR)/inputs.sha
 	$(call run_stage,flow/cts.tcl,$(CTS_DIR)/cts.log,\
@@ -144,7 +151,8 @@ GROUTE_ADJUSTMENTS ?=
 # Hold slack in ps that the ECO stage repairs to, if not only to zero
 ECO_HOLD_MARGIN ?=
 $(eval $(call content_stamp,$(ROUTE_DIR)/groute.sha,\
-  $(CTS_DIR)/vffn.odb flow/groute.tcl $(FLOW_CORNERS) $(TIMING_SDC),$(OVERFLOW_LIMIT)$(if $(GROUTE_ADJUSTMENTS), $(GROUTE_ADJUSTMENTS))))
+  $(CTS_DIR)/vffn.odb flow/groute.tcl $(FLOW_CORNERS) $(TIMING_SDC),\
+  $(OVERFLOW_LIMIT)$(if $(GROUTE_ADJUSTMENTS), $(GROUTE_ADJUSTMENTS)) $(MACRO_MASTERS)))
 
 $(ROUTE_DIR)/groute.odb: $(ROUTE_DIR)/groute.sha
 	$(call run_stage,flow/groute.tcl,$(ROUTE_DIR)/groute.log,\
@@ -154,7 +162,7 @@ $(ROUTE_DIR)/groute.odb: $(ROUTE_DIR)/groute.sha
 
 # DETAILED ROUTE
 $(eval $(call content_stamp,$(ROUTE_DIR)/droute.sha,\
-  $(ROUTE_DIR)/groute.odb flow/droute.tcl $(FLOW_CORNERS) $(TIMING_SDC)))
+  $(ROUTE_DIR)/groute.odb flow/droute.tcl $(FLOW_CORNERS) $(TIMING_SDC),$(MACRO_MASTERS)))
 
 $(ROUTE_DIR)/vffn.odb: $(ROUTE_DIR)/droute.sha
 	$(call run_stage,flow/droute.tcl,$(ROUTE_DIR)/droute.log,\
@@ -163,7 +171,7 @@ $(ROUTE_DIR)/vffn.odb: $(ROUTE_DIR)/droute.sha
 
 # ECO ON THE ROUTED DATABASE
 $(eval $(call content_stamp,$(ROUTE_DIR)/eco.sha,\
-  $(ROUTE_DIR)/vffn.odb flow/eco.tcl $(FLOW_CORNERS) $(TIMING_SDC),$(ECO_HOLD_MARGIN)))
+  $(ROUTE_DIR)/vffn.odb flow/eco.tcl $(FLOW_CORNERS) $(TIMING_SDC),$(ECO_HOLD_MARGIN) $(MACRO_MASTERS)))
 
 $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sha
 	$(call run_stage,flow/eco.tcl,$(ROUTE_DIR)/eco.log,\
@@ -173,7 +181,7 @@ $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/eco.sha
 
 # FILL AND FINAL VIEWS
 $(eval $(call content_stamp,$(FINAL_DIR)/inputs.sha,\
-  $(ROUTE_DIR)/eco.odb flow/finish.tcl $(FLOW_CORNERS) $(TIMING_SDC)))
+  $(ROUTE_DIR)/eco.odb flow/finish.tcl $(FLOW_CORNERS) $(TIMING_SDC),$(MACRO_MASTERS)))
 
 $(FINAL_DIR)/vffn.odb: $(FINAL_DIR)/inputs.sha
 	$(call run_stage,flow/finish.tcl,$(FINAL_DIR)/finish.log,\
@@ -185,11 +193,12 @@ $(FINAL_DEF): $(FINAL_DIR)/vffn.odb
 # GDS
 # $(1) folder of the layout
 define gds_stage
-$$(eval $$(call content_stamp,$(1)/gds.sha,$(1)/vffn.def flow/gds.py))
+$$(eval $$(call content_stamp,$(1)/gds.sha,$(1)/vffn.def flow/gds.py,$$(MACRO_MASTERS)))
 
 $(1)/vffn.gds: $(1)/gds.sha
 	@echo "flow/gds.py into $$@"
 	@klayout -b -r flow/gds.py -rd def=$(1)/vffn.def -rd platform=$$(PLATFORM_DIR) -rd output=$$@ \
+	  -rd macros="$$(MACRO_MASTERS)" \
 	  > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; echo "flow/gds.py failed, see $(1)/gds.log"; exit 1; }
 	@tail -n 3 $(1)/gds.log
 endef
@@ -204,8 +213,9 @@ $(eval $(call gds_stage,$(FINAL_DIR)))
 MEASURED_DIR ?= $(FINAL_DIR)
 MEASURE_DB ?= $(MEASURED_DIR)/vffn.odb
 IR_DB ?= $(MEASURED_DIR)/vffn.odb
-# Macro power on top of Liberty's, as master and mW pairs, if not the 1.0 GHz figures
-IR_MACRO_MW ?=
+# Macro power of the IR estimate, as master and mW pairs, unless a build at another clock
+# gives its own
+IR_MACRO_MW ?= $(MACRO_EXTRA_MW)
 
 # $(1) target, $(2) files
 define need_inputs
@@ -273,7 +283,8 @@ define handoff_stage
 $$(eval $$(call content_stamp,$(3)/inputs.sha,\
   $(1)/vffn.odb $(1)/vffn.v $(1)/vffn.spef $(1)/vffn.gds flow/views.tcl flow/pin_cutouts.tcl \
   flow/mode_sdc.tcl $(1)/vffn.def scripts/spare_map.py $(7) $(8) \
-  $$(FLOW_CORNERS) $$(TIMING_SDC) $$(foreach mode,$$(VIEW_MODES),$$(MODE_SDC_DIR)/$$(mode).sdc),$(4) $(5)))
+  $$(FLOW_CORNERS) $$(TIMING_SDC) $$(foreach mode,$$(VIEW_MODES),$$(MODE_SDC_DIR)/$$(mode).sdc),\
+  $(4) $(5) $$(MACRO_MASTERS)))
 
 $$(addprefix $(2)/,$$(VIEW_FILES)) &: $(3)/inputs.sha
 	@rm -rf $(2) $(3)/logs

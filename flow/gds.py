@@ -34,7 +34,7 @@ options = technology.load_layout_options
 lef = options.lefdef_config
 lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
-macros = ["fakeram7_128x64", "fakeram_256x64", "fakeregfile_128x64"]
+macros = variable("macros").split()
 lef_files += [os.path.join(platform, "lef", f"{macro}.lef") for macro in macros]
 for path in lef_files:
     if not os.path.exists(path):

@@ -3,18 +3,21 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set drop_limit_pct 3.0
 set supply_volts 0.7
-# Power added to each macro on top of its Liberty power, in mW. A build at another clock
-# gives its own figures in MACRO_EXTRA_MW.
-set macro_extra_mw {fakeram_256x64 3.0 fakeram7_128x64 2.0 fakeregfile_128x64 2.0}
-if {[info exists ::env(MACRO_EXTRA_MW)] && $::env(MACRO_EXTRA_MW) ne ""} {
-  set macro_extra_mw $::env(MACRO_EXTRA_MW)
-}
 
-foreach name {INPUT_DB SDC REPORT} {
+foreach name {INPUT_DB SDC REPORT MACRO_EXTRA_MW} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stage_error "$name is not given"
   }
 }
+
+# Power added to each macro on top of its Liberty power, in mW
+set macro_extra_mw $::env(MACRO_EXTRA_MW)
+foreach master $macro_masters {
+  if {![dict exists $macro_extra_mw $master]} {
+    stage_error "MACRO_EXTRA_MW gives no power for $master"
+  }
+}
+
 foreach file [list $::env(INPUT_DB) $::env(SDC)] {
   if {![file readable $file]} {
     stage_error "cannot read $file"

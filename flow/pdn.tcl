@@ -36,9 +36,14 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 3
 # both nets. V6 needs the wider cut pitch to meet its spacing rule. A via
 # stack across the whole 1 um of M8 leaves M6 pads over the 0.64 um limit of
 # M6 and V7 cuts with 4 nm of M7 at their ends, so it keeps six rows.
-# Strap counts keep M5 at least 0.6 um from both macro edges, clear of the
-# signal pins.
-foreach {master straps} {fakeram7_128x64 14 fakeram_256x64 14 fakeregfile_128x64 7} {
+# Each net gets its master's strap count, so the straps of the two nets
+# alternate every 0.54 um from 0.6 um. The counts keep M5 at least 0.6 um from
+# both macro edges, clear of the signal pins.
+foreach master $macro_masters {
+  if {![dict exists $::env(MACRO_STRAPS) $master]} {
+    stage_error "MACRO_STRAPS gives no strap count for $master"
+  }
+  set straps [dict get $::env(MACRO_STRAPS) $master]
   define_pdn_grid -name $master -macro -cells $master -grid_over_boundary
   add_pdn_stripe -grid $master -layer M5 -width 0.12 -pitch 1.08 -offset 0.6 -number_of_straps $straps
   add_pdn_stripe -grid $master -layer M8 -width 1.0 -pitch 4.32 -offset 1.0

@@ -1,6 +1,6 @@
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
-set macro_masters {fakeram7_128x64 fakeram_256x64 fakeregfile_128x64}
+set macro_masters $::env(MACRO_MASTERS)
 
 set_thread_count $::env(THREADS)
 

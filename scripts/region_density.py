@@ -12,11 +12,12 @@ ROW_HEIGHT = 0.27
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--masters", required=True, nargs="+", help="memory masters of the netlist")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--west-of", default="u_up_buf0", help="wrapper whose west edge bounds the lane region")
     arguments = parser.parse_args()
 
-    sizes = read_sizes(arguments.platform)
+    sizes = read_sizes(arguments.platform, arguments.masters)
     layout = read_def(arguments.def_file)
     edge = None
     for name, entry in layout["components"].items():

@@ -52,6 +52,7 @@ def colour(share):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--masters", required=True, nargs="+", help="memory masters of the netlist")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the global route stage")
     parser.add_argument("--guides", required=True)
     parser.add_argument("--picture", required=True)
@@ -59,7 +60,7 @@ def main():
     parser.add_argument("--west-of", default="u_up_buf0", help="wrapper whose west edge bounds the lane region")
     arguments = parser.parse_args()
 
-    sizes = read_sizes(arguments.platform)
+    sizes = read_sizes(arguments.platform, arguments.masters)
     layout = read_def(arguments.def_file)
     die = layout["die"]
     columns = int(round((die[2] - die[0]) / arguments.gcell))
