@@ -38,7 +38,7 @@ set_keep_registers
 set unit_modules {
   act_ingress token_ctrl gate_engine survivor_select row_request row_buffer
   up_engine down_engine result_egress reset_sync
-  sram_1rw_128x64 sram_1rw_256x64 rf_2p_128x64
+  sram_1rw_128x64 sram_1rw_256x64 sram_1rw_256x128 rf_2p_128x64
 }
 set top_file [lsearch -inline -glob $rtl_files */vffn.sv]
 set source [open $top_file]

@@ -14,10 +14,10 @@ SYNTH_AIM ?=
 # LIBRARIES
 # Slow corner of every Vt, LVT first, since the first library sets the units and holds
 # the kit cells that the RTL names. The macros have typical views only, in ns, so they
-# come last.
+# come last. Their masters are the flow's MACRO_MASTERS.
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
-MACROS = fakeram7_128x64 fakeram_256x64 fakeregfile_128x64
+MACROS = $(MACRO_MASTERS)
 SS_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
 MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
