@@ -10,22 +10,35 @@ UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
 EDGE_MARGIN = 14.0
-CHANNEL_RANGE = (10.0, 14.0)
 CHAIN_COUNT = 16
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 # Followpin rails on M1 and M2, macro straps on M5, block straps on M8 and M9
 GRID_LAYERS = {"M1", "M2", "M5", "M8", "M9"}
 
-# wrapper: (orientation, group)
-MACROS = {
-    "u_up_buf0": ("FN", "north"), "u_up_buf1": ("N", "north"),
-    "u_dn_buf0": ("FN", "north"), "u_dn_buf1": ("N", "north"),
+# Macro arrangements: wrapper: (orientation, group), and channels between facing macros
+# with their width range in um. The released one has four 256x64 row buffers in pairs,
+# the wide derivative two 256x128s around one shared channel.
+ACCUMULATORS = {
     "u_out_acc0": ("FN", "accumulator"), "u_out_acc1": ("N", "accumulator"),
     "u_out_acc2": ("FN", "accumulator"), "u_out_acc3": ("N", "accumulator"),
     "u_act_gate": ("N", "copy"), "u_act_up": ("FN", "copy"),
 }
-CHANNEL_PAIRS = [("u_up_buf0", "u_up_buf1"), ("u_dn_buf0", "u_dn_buf1"),
-                 ("u_out_acc0", "u_out_acc1"), ("u_out_acc2", "u_out_acc3")]
+ARRANGEMENTS = {
+    "released": {
+        "macros": {"u_up_buf0": ("FN", "north"), "u_up_buf1": ("N", "north"),
+                   "u_dn_buf0": ("FN", "north"), "u_dn_buf1": ("N", "north"), **ACCUMULATORS},
+        "channels": [("u_up_buf0", "u_up_buf1", 10.0, 14.0), ("u_dn_buf0", "u_dn_buf1", 10.0, 14.0),
+                     ("u_out_acc0", "u_out_acc1", 10.0, 14.0), ("u_out_acc2", "u_out_acc3", 10.0, 14.0)],
+        "lane_edge": "u_up_buf0",
+    },
+    "wide": {
+        "macros": {"u_up_buf": ("FN", "north"), "u_dn_buf": ("N", "north"), **ACCUMULATORS},
+        "channels": [("u_up_buf", "u_dn_buf", 20.0, 30.0),
+                     ("u_out_acc0", "u_out_acc1", 10.0, 14.0), ("u_out_acc2", "u_out_acc3", 10.0, 14.0)],
+        "lane_edge": "u_up_buf",
+    },
+}
+MACROS = {}
 PIN_RULES = [("wgt_", "north", {"M5", "M7"}), ("row_", "north", {"M5", "M7"}),
              ("req_", "north", {"M5", "M7"}), ("act_", "east", {"M4", "M6"}),
              ("res_", "east", {"M4", "M6"}), ("clk", "south", {"M5", "M7"}),
@@ -178,7 +191,11 @@ def main():
     parser.add_argument("--cell-area", type=float, help="cell area that sized the outline, if overridden")
     parser.add_argument("--utilization", type=float, default=UTILIZATION,
                         help="starting utilization of the outline, held within 1%%")
+    parser.add_argument("--arrangement", choices=sorted(ARRANGEMENTS), default="released",
+                        help="macro arrangement that the floorplan must follow")
     arguments = parser.parse_args()
+    arrangement = ARRANGEMENTS[arguments.arrangement]
+    MACROS.update(arrangement["macros"])
 
     failures = Failures()
     sizes = read_sizes(arguments.platform, arguments.masters)
@@ -238,14 +255,14 @@ def main():
     # CHANNELS AND KEEP-OUTS
     taps = [(entry["x"], entry["y"]) for entry in placed["components"].values()
             if entry["master"].startswith("TAPCELL") and "x" in entry]
-    for west, east in CHANNEL_PAIRS:
-        if west not in boxes or east not in boxes:
+    for west, east, narrowest, widest in arrangement["channels"]:
+        if not failures.check(west in boxes and east in boxes, f"channel {west}-{east} has no macro on a side"):
             continue
         channel = (boxes[west][2], max(boxes[west][1], boxes[east][1]),
                    boxes[east][0], min(boxes[west][3], boxes[east][3]))
         width = channel[2] - channel[0]
-        failures.check(CHANNEL_RANGE[0] <= width <= CHANNEL_RANGE[1],
-                       f"channel {west}-{east} is {width:.2f} um wide")
+        failures.check(narrowest <= width <= widest,
+                       f"channel {west}-{east} is {width:.2f} um wide, not {narrowest} to {widest} um")
         failures.check(not any(overlap(channel, hard) for hard in placed["hard"]),
                        f"channel {west}-{east} has a hard blockage")
         mouth_y = channel[1] if channel[3] > core[3] - 0.1 else channel[3]
@@ -273,8 +290,8 @@ def main():
     weights = [pins.get(f"wgt_tdata[{bit}]", {}).get("x") for bit in range(256)]
     if failures.check(None not in weights, "wgt_tdata pins missing"):
         failures.check(weights == sorted(weights), "wgt_tdata pins are not in lane order west to east")
-        if "u_up_buf0" in boxes:
-            failures.check(weights[-1] <= boxes["u_up_buf0"][0], "wgt_tdata pins reach over the row buffers")
+        if arrangement["lane_edge"] in boxes:
+            failures.check(weights[-1] <= boxes[arrangement["lane_edge"]][0], "wgt_tdata pins reach over the row buffers")
     acts = [pin["y"] for name, pin in pins.items() if name.startswith("act_") and pin["y"] is not None]
     results = [pin["y"] for name, pin in pins.items() if name.startswith("res_") and pin["y"] is not None]
     if acts and results:

@@ -10,6 +10,10 @@ FLOORPLAN_CHECK_AREA ?= $(CELL_AREA)
 # Floorplan script, and the starting utilization that the floorplan check holds within 1%
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 FLOORPLAN_UTILIZATION ?= 0.54
+# Further files that the floorplan script reads, and the macro arrangement that the
+# floorplan check holds it to
+FLOORPLAN_INPUTS ?=
+FLOORPLAN_ARRANGEMENT ?= released
 # Folder of the mode SDC files that the hand-off views take
 MODE_SDC_DIR ?= constraints
 # Period of the func mode in ps, which the view check expects in the mode's SDC
@@ -50,7 +54,7 @@ endef
 
 # FLOORPLAN
 $(eval $(call content_stamp,$(FLOORPLAN_DIR)/inputs.sha,\
-  $(FLOW_NETLIST) $(FLOORPLAN_SCRIPT) $(FLOW_SETUP),$(CELL_AREA) $(MACRO_MASTERS)))
+  $(FLOW_NETLIST) $(FLOORPLAN_SCRIPT) $(FLOW_SETUP) $(FLOORPLAN_INPUTS),$(CELL_AREA) $(MACRO_MASTERS)))
 
 $(FLOORPLAN_DIR)/vffn.odb: $(FLOORPLAN_DIR)/inputs.sha
 	$(call run_stage,$(FLOORPLAN_SCRIPT),$(FLOORPLAN_DIR)/floorplan.log,\
@@ -104,7 +108,8 @@ check-floorplan:
 	python3 flow/check_floorplan.py --platform $(PLATFORM_DIR) \
 	  --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) \
 	  --chains $(SCAN_DIR)/stitched.chains.rpt --utilization $(FLOORPLAN_UTILIZATION) \
-	  --masters $(MACRO_MASTERS) $(if $(FLOORPLAN_CHECK_AREA),--cell-area $(FLOORPLAN_CHECK_AREA))
+	  --masters $(MACRO_MASTERS) --arrangement $(FLOORPLAN_ARRANGEMENT) \
+	  $(if $(FLOORPLAN_CHECK_AREA),--cell-area $(FLOORPLAN_CHECK_AREA))
 
 # PICTURE
 picture: $(FLOW_BUILD)/final/vffn.png
