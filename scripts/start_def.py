@@ -6,7 +6,7 @@ parser = argparse.ArgumentParser(
     description="Write the outline, rows, pins and chosen macros of a DEF as a start for sign-off's frozen check")
 parser.add_argument("layout", help="DEF of the layout")
 parser.add_argument("output", help="start DEF to write")
-parser.add_argument("origin", help='what the layout is, for the first line (e.g. "release 1.0, commit 4b43e9d")')
+parser.add_argument("origin", help='what the layout is, for the first line (e.g. "the final layout of release 1.0, commit 4b43e9d")')
 parser.add_argument("--masters", nargs="*", default=[], help="masters whose instances are kept as components")
 arguments = parser.parse_args()
 
@@ -51,7 +51,7 @@ if arguments.masters and not components:
     sys.exit(f"{arguments.layout} has no instance of {', '.join(arguments.masters)}")
 
 with open(arguments.output, "w") as output:
-    output.write(f"# Written by scripts/start_def.py from the final layout of {arguments.origin}\n")
+    output.write(f"# Written by scripts/start_def.py from {arguments.origin}\n")
     pins = kept.index(next(line for line in kept if line.startswith("PINS")))
     output.writelines(kept[:pins])
     if components:
