@@ -28,9 +28,10 @@ else ifneq ($(GRADE),)
 $(error GRADE=$(GRADE) names no speed grade, only 1250)
 endif
 
-# THE COMPACT DERIVATIVE
+# THE DERIVATIVES
 # DERIVATIVE=compact does the same for release 1.4, the 1.0 GHz block in a smaller outline,
-# whose copies, floorplan, settings and build folder compact/compact.mk names.
+# whose copies, floorplan, settings and build folder compact/compact.mk names, and
+# DERIVATIVE=wide for release 1.5, the 1.0 GHz block on 256x128 row buffers (wide/wide.mk).
 DERIVATIVE ?=
 COMPACT_RTL_PATCH = eco/row_cap.patch
 COMPACT_TB_PATCH = eco/row_cap_tb.patch
@@ -39,8 +40,13 @@ ifneq ($(GRADE),)
 $(error GRADE and DERIVATIVE name two configurations)
 endif
 include compact/compact.mk
+else ifeq ($(DERIVATIVE),wide)
+ifneq ($(GRADE),)
+$(error GRADE and DERIVATIVE name two configurations)
+endif
+include wide/wide.mk
 else ifneq ($(DERIVATIVE),)
-$(error DERIVATIVE=$(DERIVATIVE) names no derivative, only compact)
+$(error DERIVATIVE=$(DERIVATIVE) names no derivative, only compact and wide)
 endif
 
 RTL ?= $(BASE_RTL)
@@ -276,6 +282,30 @@ signoff: $(BUILT)
 release: $(BUILT)
 	$(call signoff_all,--release,build/signoff/release,build/signoff/release_row_cap,build/signoff/release_1250,\
 	  build/signoff/release_compact)
+
+# START OF THE WIDE DERIVATIVE
+# Sign-off's frozen check reads its start with the configuration's own memories only, so
+# release 1.5 has a start of its own: that of release 1.0 without the four 256x64 row
+# buffers, with the same outline, rows and pins. wide-start writes it and check-wide-start
+# fails when the committed file differs from what the script writes.
+WIDE_START = signoff/start_wide.def
+WIDE_START_ORIGIN = the start of release 1.0 (signoff/start_release_1_0.def) by make wide-start, keeping \
+  the memories that release 1.5 shares with it
+WIDE_START_MASTERS = fakeram7_128x64 fakeregfile_128x64
+
+.PHONY: wide-start check-wide-start
+
+wide-start:
+	python3 scripts/start_def.py signoff/start_release_1_0.def $(WIDE_START) "$(WIDE_START_ORIGIN)" \
+	  --masters $(WIDE_START_MASTERS)
+
+check-wide-start:
+	@mkdir -p build/checks
+	@python3 scripts/start_def.py signoff/start_release_1_0.def build/checks/start_wide.def "$(WIDE_START_ORIGIN)" \
+	  --masters $(WIDE_START_MASTERS) > /dev/null
+	@cmp -s $(WIDE_START) build/checks/start_wide.def \
+	  || { echo "START FAIL: $(WIDE_START) is not what scripts/start_def.py writes"; exit 1; }
+	@echo "START PASS: $(WIDE_START) is what scripts/start_def.py writes from the release 1.0 start"
 
 # COMMITTED VIEWS
 # The abstract, timing views and spare map under views/ are copies of the frozen design's
