@@ -3,7 +3,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 FLOW_BUILD ?= build
 CHECK_DIR ?= build/checks
 
-.PHONY: scan-sim xprop-sim xprop-gates xprop-synth xprop-final engine-checks cap-mutants lane-test fetch-latency \
+.PHONY: macro-cycles scan-sim xprop-sim xprop-gates xprop-synth xprop-final engine-checks cap-mutants lane-test fetch-latency \
   fetch-latency-bad
 
 # SCAN SHIFT
@@ -221,4 +221,23 @@ fetch-latency-bad-%:
 	  else \
 	    echo "fetch-latency did not fail on its rate with $* (exit $$status), see $$log"; \
 	    exit 1; \
+	  fi
+
+# ROW BUFFER MACRO CYCLES
+# Clock cycles of the row buffers' macros per survivor over the workload run, on the
+# configuration's RTL and bench. It fails when the bench fails or the run has no survivor;
+# MACRO_CYCLES_RUN=+test=no_such_test is its bad input.
+MACRO_CYCLES_RUN ?= +test=workload
+MACRO_CYCLES_DIR = $(CHECK_DIR)/macro_cycles
+
+macro-cycles:
+	@mkdir -p $(MACRO_CYCLES_DIR)
+	@$(SIM) sim --top vffn_tb --top macro_cycles --seed 1 --threads 1 --build-threads 2 \
+	  $(ENGINE_TB)/vffn_model.sv $(ENGINE_TB)/vffn_scenarios.sv $(ENGINE_TB)/vffn_tb.sv $(ENGINE_RTL) \
+	  $(sort $(wildcard models/*.sv)) tests/macro_cycles.sv $(MACRO_CYCLES_RUN) +period_ns=1 \
+	  < /dev/null > $(MACRO_CYCLES_DIR)/macro_cycles.log 2>&1; \
+	  status=$$?; grep -E '^MACRO CYCLES|^FIGURE cycles_per_group|^BENCH' $(MACRO_CYCLES_DIR)/macro_cycles.log; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(MACRO_CYCLES_DIR)/macro_cycles.log \
+	      || ! grep -q '^MACRO CYCLES [0-9]' $(MACRO_CYCLES_DIR)/macro_cycles.log; then \
+	    echo "macro-cycles failed with exit $$status, see $(MACRO_CYCLES_DIR)/macro_cycles.log"; exit 1; \
 	  fi
