@@ -110,7 +110,7 @@ SYNTH_INPUTS = $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 PLACE_NETLIST ?= build/place/vffn.v
 PLACE_DEF ?= build/place/vffn.def
 
-all: handoff check-views picture equiv-synth equiv-place early eco-all grade-all compact-all
+all: handoff check-views picture equiv-synth equiv-place early eco-all grade-all compact-all wide-all
 
 ci: bench eco-bench check-patches place equiv-place early check-floorplan
 
@@ -192,8 +192,8 @@ $(SIGNOFF_WORK)/bench.pass: $(SIGNOFF_WORK)/bench.sha
 
 # PATCH CHECK
 # The successor of check-eco-patches, which it runs first: then the row cap and the grade's
-# patch in that order on fresh copies of rtl/ of release 1.1, and the compact derivative's
-# patches on copies of their own. Each must apply exactly, and the grade's must not be
+# patch in that order on fresh copies of rtl/ of release 1.1, and the compact and wide
+# derivatives' patches on copies of their own. Each must apply exactly, and the grade's must not be
 # empty. GRADE_PATCH may name another patch.
 check-patches: check-eco-patches
 	@test -s $(GRADE_PATCH) || { echo "PATCHES FAIL: $(GRADE_PATCH) is missing or empty"; exit 1; }
@@ -208,6 +208,13 @@ check-patches: check-eco-patches
 	$(call apply_patch,$(COMPACT_RTL_PATCH),$(PATCH_CHECK_DIR)/compact)
 	$(call apply_patch,$(COMPACT_TB_PATCH),$(PATCH_CHECK_DIR)/compact)
 	@echo "PATCHES APPLY: $(COMPACT_RTL_PATCH) and $(COMPACT_TB_PATCH) to the compact derivative's copies"
+	@mkdir -p $(PATCH_CHECK_DIR)/wide
+	@cp -r rtl tb constraints $(PATCH_CHECK_DIR)/wide/
+	$(call apply_patch,$(COMPACT_RTL_PATCH),$(PATCH_CHECK_DIR)/wide)
+	$(call apply_patch,wide/memory.patch,$(PATCH_CHECK_DIR)/wide)
+	$(call apply_patch,$(COMPACT_TB_PATCH),$(PATCH_CHECK_DIR)/wide)
+	$(call apply_patch,wide/constraints.patch,$(PATCH_CHECK_DIR)/wide)
+	@echo "PATCHES APPLY: $(COMPACT_RTL_PATCH), wide/memory.patch, $(COMPACT_TB_PATCH) and wide/constraints.patch to the wide derivative's copies"
 
 # THE SPEED GRADE FROM THE TOP
 # The grade's build and checks run in a make of their own with GRADE=1250, since the same
@@ -244,44 +251,63 @@ compact-all:
 compact-built:
 	$(COMPACT_MAKE) $(COMPACT_BUILT)
 
-# SIGN-OFF OF THE FOUR RELEASES
+# THE WIDE DERIVATIVE FROM THE TOP
+# As the compact derivative, in a make of its own with DERIVATIVE=wide. Its checks add the
+# row buffer's own test with its bad inputs and mutants, and the start file's check.
+WIDE_MAKE = $(MAKE) DERIVATIVE=wide
+WIDE_BUILT = synth gds handoff check-views
+WIDE_CONFIG = signoff/vffn_wide.toml
+WIDE_CHECKS = check-floorplan equiv-synth equiv-place equiv-routed check-wide-start
+
+.PHONY: wide-all wide-built
+
+wide-all:
+	$(WIDE_MAKE) $(WIDE_BUILT) picture equiv-synth equiv-place equiv-routed early
+
+wide-built:
+	$(WIDE_MAKE) $(WIDE_BUILT)
+
+# SIGN-OFF OF THE FIVE RELEASES
 # The frozen design from synthesis to GDS, the metal-only change on it, the speed grade and
-# the compact derivative, the project's own checks on each, then the sign-off command on
-# each configuration, the frozen design first. Only SIGNOFF PASS on all four with every
-# own check passing is signed off.
+# the compact and wide derivatives, the project's own checks on each, then the sign-off
+# command on each configuration, the frozen design first. Only SIGNOFF PASS on all five
+# with every own check passing is signed off.
 # The four-slot rate against fabric latency, on rtl/, and its bad inputs
 RATE_CHECKS = fetch-latency fetch-latency-bad
 # Equivalence of the frozen design's synthesized, placed and routed netlists with rtl/
 FROZEN_EQUIV = equiv-synth equiv-place equiv-routed
 OWN_CHECKS = clock-report metrics ir-estimate spare-map check-pin-access scan-sim xprop-sim xprop-gates engine-checks power
 BUILT = synth gds handoff check-views base-hashes eco-synth eco-plan eco-gds eco-handoff eco-check-views grade-built \
-  compact-built
+  compact-built wide-built
 
 # $(1) further options, $(2) output folder of the frozen design's run, $(3) that of the change's,
-# $(4) that of the grade's, $(5) that of the derivative's
+# $(4) that of the grade's, $(5) that of the compact derivative's, $(6) that of the wide one's
 define signoff_all
 $(MAKE) $(OWN_CHECKS) $(RATE_CHECKS) $(FROZEN_EQUIV)
 $(MAKE) $(OWN_CHECKS) ECO=row_cap eco-equiv-synth
 $(GRADE_MAKE) $(OWN_CHECKS) $(GRADE_CHECKS)
 $(COMPACT_MAKE) $(OWN_CHECKS) $(COMPACT_CHECKS)
-@mkdir -p $(dir $(2)) $(dir $(3)) $(dir $(4)) $(dir $(5)); set -o pipefail; status=0; \
+$(WIDE_MAKE) $(OWN_CHECKS) $(WIDE_CHECKS)
+@mkdir -p $(dir $(2)) $(dir $(3)) $(dir $(4)) $(dir $(5)) $(dir $(6)); set -o pipefail; status=0; \
 $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(1) --out $(2) 2>&1 | tee $(2).log || status=1; \
 $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(1) --out $(3) 2>&1 | tee $(3).log || status=1; \
 $(SIGNOFF) run $(GRADE_CONFIG) -j $(THREADS) $(1) --out $(4) 2>&1 | tee $(4).log || status=1; \
 $(SIGNOFF) run $(COMPACT_CONFIG) -j $(THREADS) $(1) --out $(5) 2>&1 | tee $(5).log || status=1; \
-grep -h '^SIGNOFF' $(2).log $(3).log $(4).log $(5).log; \
+$(SIGNOFF) run $(WIDE_CONFIG) -j $(THREADS) $(1) --out $(6) 2>&1 | tee $(6).log || status=1; \
+grep -h '^SIGNOFF' $(2).log $(3).log $(4).log $(5).log $(6).log; \
 exit $$status
 endef
 
 signoff: $(BUILT)
-	$(call signoff_all,,build/signoff/vffn,build/signoff/vffn_row_cap,build/signoff/vffn_1250,build/signoff/vffn_compact)
+	$(call signoff_all,,build/signoff/vffn,build/signoff/vffn_row_cap,build/signoff/vffn_1250,build/signoff/vffn_compact,\
+	  build/signoff/vffn_wide)
 
 # RELEASE
 # The same build and checks, then the sign-off command's release bars, under which
 # nothing may stay open.
 release: $(BUILT)
 	$(call signoff_all,--release,build/signoff/release,build/signoff/release_row_cap,build/signoff/release_1250,\
-	  build/signoff/release_compact)
+	  build/signoff/release_compact,build/signoff/release_wide)
 
 # START OF THE WIDE DERIVATIVE
 # Sign-off's frozen check reads its start with the configuration's own memories only, so
