@@ -74,3 +74,21 @@ $(RTL) $(WIDE_TB) $(SDC_FILES) &: $(WIDE_BUILD)/copies.sha
 .PHONY: wide-rtl
 
 wide-rtl: $(RTL) $(WIDE_TB) $(SDC_FILES)
+
+# MUTANTS
+# The wide mutant list on the patched copies, through four bench runs and the row buffer test
+# (+rowbuf). The row buffer test runs last, so a mutant caught only by it shows under that run.
+# WIDE_MUTANT_RUNS without +rowbuf is the check's own bad input and must leave survivors.
+WIDE_MUTANT_RUNS = +test=random +test=random,+seed=2 +test=workload +test=malformed +rowbuf
+
+.PHONY: wide-mutants
+
+wide-mutants: CAP_MUTANTS = tests/cases/wide_mutants.txt
+wide-mutants: CAP_MUTANT_RTL = $(WIDE_BUILD)/rtl
+wide-mutants: CAP_MUTANT_TB = $(WIDE_BUILD)/tb
+wide-mutants: CAP_MUTANT_RUNS = $(WIDE_MUTANT_RUNS)
+wide-mutants: CAP_MUTANT_DIR = $(CHECK_DIR)/wide_mutants
+wide-mutants: CAP_MUTANT_COMMAND = $(ROW_BUFFER_MUTANT_SIM)
+wide-mutants: cap-mutants
+
+cap-mutants: $(RTL) $(WIDE_TB)
