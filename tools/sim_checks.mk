@@ -4,7 +4,7 @@ FLOW_BUILD ?= build
 CHECK_DIR ?= build/checks
 
 .PHONY: macro-cycles scan-sim xprop-sim xprop-gates xprop-synth xprop-final engine-checks cap-mutants lane-test fetch-latency \
-  fetch-latency-bad
+  fetch-latency-bad row-buffer-test row-buffer-test-bad
 
 # SCAN SHIFT
 # The final netlist is preferred, the placed one serves before routing. Both need the
@@ -241,3 +241,67 @@ macro-cycles:
 	      || ! grep -q '^MACRO CYCLES [0-9]' $(MACRO_CYCLES_DIR)/macro_cycles.log; then \
 	    echo "macro-cycles failed with exit $$status, see $(MACRO_CYCLES_DIR)/macro_cycles.log"; exit 1; \
 	  fi
+
+# ROW BUFFER TEST
+# The wide derivative's row buffer with its two 256x128 wrappers, checked word by word against
+# the rows as sent. ROW_BUFFER_RTL names the RTL of the derivative's patched copy, which must
+# be made first, and ROW_BUFFER_TEST_ARGS takes plusargs such as +seed=N.
+ROW_BUFFER_RTL ?= $(sort $(wildcard build/wide/rtl/*.sv))
+ROW_BUFFER_TEST_ARGS ?=
+ROW_BUFFER_TEST_DIR = $(CHECK_DIR)/row_buffer_test
+ROW_BUFFER_TEST_TIMEOUT ?= 300
+ROW_BUFFER_TEST_SIM = timeout $(ROW_BUFFER_TEST_TIMEOUT) $(SIM) sim --top row_buffer_tb --seed 1 --threads 1 \
+  --build-threads 2 tests/row_buffer_tb.sv $(sort $(wildcard models/*.sv))
+
+# $(1) RTL files, $(2) log
+define row_buffer_run
+$(ROW_BUFFER_TEST_SIM) $(1) $(ROW_BUFFER_TEST_ARGS) < /dev/null > $(2) 2>&1; \
+  status=$$?; \
+  grep -E '^row buffer test|^ERROR|^BENCH' $(2) | head -12
+endef
+
+row-buffer-test:
+	@mkdir -p $(ROW_BUFFER_TEST_DIR)
+	@test -n "$(filter %/row_buffer.sv,$(ROW_BUFFER_RTL))" \
+	  || { echo "row-buffer-test: no row_buffer.sv in ROW_BUFFER_RTL, make the patched copy first"; exit 1; }
+	@echo "row buffer test of $(dir $(firstword $(ROW_BUFFER_RTL)))"
+	@$(call row_buffer_run,$(ROW_BUFFER_RTL),$(ROW_BUFFER_TEST_DIR)/row_buffer_test.log); \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(ROW_BUFFER_TEST_DIR)/row_buffer_test.log)" != "BENCH PASS" ] \
+	      || grep -q '^ERROR' $(ROW_BUFFER_TEST_DIR)/row_buffer_test.log; then \
+	    echo "row-buffer-test failed with exit $$status, see $(ROW_BUFFER_TEST_DIR)/row_buffer_test.log"; exit 1; \
+	  fi
+
+# The test's own bad inputs, each a patch of a copy of the patched RTL: the high half of the
+# read register not loaded from the partner beat after a bypass, a write that takes its low
+# half from the input register in place of the merge register, a short row's last word that
+# takes its low half from the merge register, and a one-beat row's word loaded into a skid
+# register that still holds the short row's last word. A case passes only when the test
+# fails on it with a wrong word.
+ROW_BUFFER_BAD_CASES = no_partner_load merge_ignored short_row_merge one_beat_overrun
+
+row-buffer-test-bad: $(addprefix row-buffer-test-bad-,$(ROW_BUFFER_BAD_CASES))
+
+row-buffer-test-bad-%:
+	@test -n "$(filter %/row_buffer.sv,$(ROW_BUFFER_RTL))" \
+	  || { echo "row-buffer-test-bad: no row_buffer.sv in ROW_BUFFER_RTL, make the patched copy first"; exit 1; }
+	@rm -rf $(ROW_BUFFER_TEST_DIR)/$*
+	@mkdir -p $(ROW_BUFFER_TEST_DIR)/$*/rtl
+	@cp $(ROW_BUFFER_RTL) $(ROW_BUFFER_TEST_DIR)/$*/rtl/
+	$(call apply_patch,tests/cases/row_buffer_$*.patch,$(ROW_BUFFER_TEST_DIR)/$*)
+	@echo "row buffer test of $(ROW_BUFFER_TEST_DIR)/$*/rtl/ with tests/cases/row_buffer_$*.patch"
+	@$(call row_buffer_run,$(addprefix $(ROW_BUFFER_TEST_DIR)/$*/rtl/,$(notdir $(ROW_BUFFER_RTL))),\
+	  $(ROW_BUFFER_TEST_DIR)/$*/row_buffer_test.log); \
+	  log=$(ROW_BUFFER_TEST_DIR)/$*/row_buffer_test.log; \
+	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q '^BENCH FAIL' $$log \
+	      && grep -qE '^ERROR cycle .* gave .*, expected ' $$log; then \
+	    echo "row-buffer-test fails on $*, as it must"; \
+	  else \
+	    echo "row-buffer-test did not fail on a wrong word with $* (exit $$status), see $$log"; \
+	    exit 1; \
+	  fi
+
+# A mutant runner's run named +rowbuf is the row buffer test, and every other run the bench.
+# A comma in a run's name stands for a space, so that one bench run can take two plusargs
+# (+test=random,+seed=2).
+ROW_BUFFER_MUTANT_SIM = if [ "{args}" = "+rowbuf" ]; then $(ROW_BUFFER_TEST_SIM) {rtl} $(ROW_BUFFER_TEST_ARGS); \
+  else $(subst {args},$$(echo {args} | tr , " "),$(CAP_MUTANT_SIM)); fi
