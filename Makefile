@@ -257,7 +257,8 @@ compact-built:
 WIDE_MAKE = $(MAKE) DERIVATIVE=wide
 WIDE_BUILT = synth gds handoff check-views
 WIDE_CONFIG = signoff/vffn_wide.toml
-WIDE_CHECKS = check-floorplan equiv-synth equiv-place equiv-routed check-wide-start
+WIDE_CHECKS = check-floorplan equiv-synth equiv-place equiv-routed check-wide-start row-buffer-test \
+  row-buffer-test-bad wide-mutants macro-cycles
 
 .PHONY: wide-all wide-built
 

@@ -22,7 +22,12 @@ Speed grade 1250 carries the fixes. A reading of release 1.3 as landed found fou
 the 1.0 GHz block with the function of release 1.2.1 in at most 15,234 um2 of die, was
 read against the statement of work, the released specification, flow scripts, abstract
 and run records, and three more cases were found (H-1 to H-3). Each changed the plan, and
-the specification's section Compact derivative carries the fixes.
+the specification's section Compact derivative carries the fixes. The plan of the wide
+row-buffer derivative of release 1.5, the 1.0 GHz block with its row buffers on two
+256x128 macros in the slot of release 1.1, was read against the statement of work, the
+released RTL, flow scripts, start file, run records and the memories' views, and four more
+cases were found (J-1 to J-4). Building it found three more (J-5 to J-7), and the
+specification's section Wide row-buffer derivative carries the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -375,3 +380,73 @@ the specification's section Compact derivative carries the fixes.
        global-route overflow, the lane region included.
      - run R18 (three floorplans: fill 63.4% of the rows, 66.9% in the lane region, no
        overflow in F2, which was kept)
+   * - J-1
+     - After an even word is served from the write-merge register, the odd word of the
+       same pair would be served from a read-hold register never loaded for that pair:
+       with three idle cycles between beats 2p and 2p+1 while the up pass waits, eight
+       wrong bytes enter the up sum.
+     - serious
+     - The read register's high half is loaded from the partner beat as it is taken, or
+       from the skid register a cycle later when the partner comes in the bypass cycle.
+     - the row buffer's own test (gaps of one to six cycles at twelve places in each
+       row, ``make row-buffer-test``, CI), its bad input without the load
+       (``make row-buffer-test-bad``), the fault ``wide_no_partner_load`` of
+       ``vffn_wide`` (the bench's random runs fail), the bench and gate-level runs
+   * - J-2
+     - The released flow names its three memory masters in setup, corners, grid,
+       floorplan check, GDS and IR estimate, so the 256x128 could not be linked or fed.
+     - serious
+     - ``MACRO_MASTERS``, ``MACRO_STRAPS`` and ``MACRO_EXTRA_MW`` are flow settings with
+       the released lists as default, in a commit of their own; the derivative sets its
+       list, 14 straps over the 256x128 (as wide as the 256x64) and 6, 2 and 2 mW.
+     - the four released layouts hash as in R20 after the change; the derivative's
+       floorplan log lists fakeram_256x128, its grid passes the grid check and CI's flow
+       through placement (R24, R25)
+   * - J-3
+     - Sign-off's frozen check reads its start with the configuration's memories only,
+       and the release 1.0 start names the four 256x64s, so the check could not run.
+     - serious
+     - ``signoff/start_wide.def`` is the release 1.0 start with only the two memory
+       masters both designs share, written by ``scripts/start_def.py``
+       (``make wide-start``); ``make check-wide-start`` holds the committed file to it.
+     - ``--only frozen`` passes on the derivative's layout; the fault ``pin_moved`` (one
+       row pin moved by one track) fails it; CI runs ``check-wide-start``
+   * - J-4
+     - In the frozen outline the 54% start with its 1% tolerance caps cells at about
+       5,651 um2, and the plan's added registers would take 95 to 190 um2 over release
+       1.2.1's 5,517.2 um2.
+     - serious
+     - The merge register is the even half of the write skid and the wrappers' read
+       registers are the read-hold halves, so 135 flops are added. Area is recorded
+       against the budget at the first synthesis.
+     - R22: 5,606.8 um2, start 54.76%, 44.4 um2 under the budget; the floorplan check
+       (CI and ``make release``)
+   * - J-5
+     - A row that ends on an even beat wrote its last word with the merge register as
+       its low half; when an even read delayed that write, the next row's first beat,
+       taken on the edge before the ready drop, had replaced the merge register. With
+       that fixed, a one-beat row right after such a row put a second last word into the
+       held skid register, and the first was never written.
+     - serious
+     - The last word of such a row takes both halves from the skid register, with a
+       short-row flag per buffer, and a one-beat row's word that finds the skid held
+       waits in the merge register. Both were found by the row buffer's own test; the
+       locked bench never reaches either case.
+     - the row buffer's own test (short rows followed at once by the next row and by
+       one-beat rows while an engine reads) and its bad inputs with each fault put back
+   * - J-6
+     - The 1.0 GHz SDC names the 256x64 in the macros' doubled derate, so with the
+       256x128 the pattern matched nothing and the row buffers would get the 5% derate.
+     - serious
+     - ``wide/constraints.patch`` names the 256x128 in the derivative's copy of the SDC;
+       constraints/ stays as it is.
+     - the placement stage's check that every constraint matches (it failed on the
+       unpatched copy, R23); sign-off's ``sdc`` check
+   * - J-7
+     - With 84 um tall buffers flush north no band of rows crosses the die, and with the
+       up copy under the up buffer the grid split into three parts.
+     - serious
+     - The activation copies stand 10 um west of the up buffer and the accumulators 14 um
+       above the south edge, so one band of rows joins every strap.
+     - the grid stage's connectivity check and sign-off's ``grid`` check (R23, R24)
+

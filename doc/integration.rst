@@ -845,3 +845,111 @@ back. ``compact/views/`` holds the committed abstract, timing models and spare m
 ``make DERIVATIVE=compact views-commit`` refreshes and sign-off's rebuilt check of
 ``vffn_compact`` compares with every build. ``make DERIVATIVE=compact check-pin-access``
 routes a wrapper die to the committed abstract.
+
+Wide row-buffer derivative
+--------------------------
+
+Release 1.5 (``vffn_wide``) is the 1.0 GHz block of release 1.2.1 with its up and down
+row buffers on two 256x128 macros. Ports, pins, pin layers, pin shapes, pin order and
+outline are those of release 1.2.1, which sign-off's frozen check of ``vffn_wide`` holds
+to the start of release 1.0, so a chip takes it in the slot of release 1.2.1 with no
+change of its routing to the block. It is laid out afresh from its own netlist, so every
+mask differs from release 1.2.1, and its netlist, parasitics, GDS, abstract, timing
+models and spare map are its own. The figures come from the derivative's record run
+(R24) and its release run (R25), which built the same layout.
+
+Pins and abstract
+~~~~~~~~~~~~~~~~~
+
+Every signal pin stands where release 1.2.1 has it, on the same layer, with the same
+shape, so the pin spans under Pins hold unchanged. The abstract is written by the flow of
+release 1.1 from the derivative's own layout, and ``make DERIVATIVE=wide check-pin-access``
+routes a wrapper die to the committed abstract: 576 of 576 signal nets join, with no
+router violation and no wire or via inside the obstruction.
+
+Supplies
+~~~~~~~~
+
+The grid has the structure and pitch of release 1.1, and the supply pins are the same 32
+M9 straps of each rail at 5.4 um. Each 256x128 has a macro grid of 14 M5 straps, as the
+256x64s had, and M8 straps over its full 84 um. The block's own static drop, with every
+strap held at the supply, is 0.82% on ``VDD`` and 0.68% on ``VSS`` by sign-off's ir check, with 6 mW for each 256x128,
+and 0.91% on ``VDD`` and 0.90% on ``VSS`` by ``make DERIVATIVE=wide ir-estimate``, which
+clocks the macros every cycle. We allot the derivative 1.0% per rail.
+
+Power
+~~~~~
+
+``make DERIVATIVE=wide power`` gives, at TT (0.7 V, 25 C) and 1.0 GHz, with the activity
+of the same testbench runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - standard cells
+     - memories (estimate)
+     - total (estimate)
+   * - full load (25% density)
+     - 20.41 mW
+     - 30.78 mW
+     - 51.19 mW
+   * - 10% density
+     - 15.00 mW
+     - 12.66 mW
+     - 27.66 mW
+   * - idle
+     - 0.52 mW
+     - 1.03 mW
+     - 1.56 mW
+
+Idle is 2.6% and 10% density 73.5% of the full-load standard-cell power. Sign-off's power
+at the workload is 74.30 mW against 79.75 mW for release 1.2.1, by class in the
+specification (Wide row-buffer derivative). The row buffers take 256 macro clock cycles
+per survivor against 512, so a chip that budgets the block's supply by release 1.2.1 has
+about 5.4 mW in hand.
+
+Test and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative has its own 16 chains, stitched by location on its layout (511 flops each,
+8,176 in all), and its own spare cells by the rule of release 1.1: 644 cells in 46
+clusters, all free. Of its 8,176 flops, 8,108 sit behind a clock gate (99.17%). The 46
+spare flops and 22 registers are on the root clock: the 24 of release 1.2.1 (see Flops on
+the root clock) less two of the four row buffer wrappers' ``read_pending``.
+
+Timing views
+~~~~~~~~~~~~
+
+The models keep the form given under Timing views, with the derivative's own clock tree,
+which is shorter than release 1.2.1's. A chip that balances its tree with the models of
+release 1.2.1 and takes the derivative must balance again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock tree delay, min and max (release 1.2.1)
+     - mean arrival at the registers (release 1.2.1)
+   * - SS
+     - 205.9 and 269.1 ps (216.5 and 280.6 ps)
+     - 244.4 ps (259.0 ps)
+   * - TT
+     - 152.5 and 198.8 ps (159.9 and 209.3 ps)
+     - 181.1 ps (193.2 ps)
+   * - FF
+     - 122.0 and 159.6 ps (127.6 and 169.8 ps)
+     - 145.3 ps (155.8 ps)
+
+The clock tree delays are the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
+at their smallest input slew. The models' port timing follows the derivative's own
+paths, so the chip's timing against the block is run again with them.
+
+Views
+~~~~~
+
+``make DERIVATIVE=wide handoff`` writes the views into ``build/wide/handoff/`` under the
+file names of release 1.1, and ``make DERIVATIVE=wide check-views`` reads every one back.
+``wide/views/`` holds the committed abstract, timing models and spare map, which ``make
+DERIVATIVE=wide views-commit`` refreshes and sign-off's rebuilt check of ``vffn_wide``
+compares with every build.

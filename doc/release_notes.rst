@@ -1,9 +1,10 @@
 Release notes
 =============
 
-``vffn`` is built in four configurations, each with its own sign-off configuration in
-signoff/ and its own build folder. The three released ones keep the outline, pins and
-abstract of release 1.1, so a chip can take any of them in the same slot.
+``vffn`` is built in five configurations, each with its own sign-off configuration in
+signoff/ and its own build folder. Releases 1.1 to 1.3 keep the outline, pins and
+abstract of release 1.1, and release 1.5 its outline and pins, so a chip can take any of
+them in the same slot.
 
 ================= ======= ======== ============================== ===============
 configuration     release clock    sign-off configuration         build folder
@@ -12,10 +13,52 @@ configuration     release clock    sign-off configuration         build folder
 ``vffn-row_cap``  1.2.1   1.0 GHz  ``signoff/vffn_row_cap.toml``  build/eco/
 ``vffn_1250``     1.3     1.25 GHz ``signoff/vffn_1250.toml``     build/g1250/
 ``vffn_compact``  1.4     1.0 GHz  ``signoff/vffn_compact.toml``  build/compact/
+``vffn_wide``     1.5     1.0 GHz  ``signoff/vffn_wide.toml``     build/wide/
 ================= ======= ======== ============================== ===============
 
 The newest release comes first. The README keeps the targets against the measured
 figures and the open items in a line each. These notes keep the history behind them.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the wide row-buffer derivative ``vffn_wide``: the 1.0 GHz block of
+release 1.2.1 with its up and down row buffers each on one 256x128 macro, so that every
+access moves two row words and the row buffers take half the macro clock cycles, for a
+chip that wants the same slot at less power. Ports, pins, pin order and outline are those
+of release 1.2.1. It is laid out afresh from its own netlist on a floorplan of its own in
+build/wide.
+
+- wide/ holds the design file, the make include ``wide.mk``, the floorplan script, the
+  memory patch ``memory.patch`` (row buffer, wrapper, instances), the constraints patch
+  (the 256x128 in the macros' doubled derate) and the committed views. The RTL is a copy
+  of rtl/ with ``eco/row_cap.patch`` and ``wide/memory.patch``, the bench a copy of tb/
+  with ``eco/row_cap_tb.patch``, unchanged. ``make DERIVATIVE=wide TARGET`` runs any stage
+  or own check on it.
+- The flow's memory list, strap counts and IR figures became settings with the released
+  lists as defaults (J-2); the four released layouts still hash as in R20. The floorplan
+  check takes a named macro arrangement. Sign-off's frozen check reads a start of the
+  derivative's own, written from the release 1.0 start by ``make wide-start`` (J-3).
+- The row buffer merges two beats into one 128-bit write, serves an even word whose
+  partner has not arrived from the merge register, and keeps odd words in the read
+  register's high half, loaded from the partner beat after a bypass (J-1). 135 flops are
+  added, and the start is 54.76% of the frozen outline, 44.4 um2 under the area budget
+  (J-4, R22).
+- The row buffer's own test (``make row-buffer-test``) found two faults that the locked
+  bench never reaches, a short row's last word and a one-beat row after it, both fixed
+  (J-5, R24); its bad inputs and the mutants of the change (``make DERIVATIVE=wide
+  wide-mutants``) run in CI.
+- R23 judged three arrangements at placement and global route and kept B: the two tall
+  buffers flush north around a shared 25 um channel, the accumulators in two pairs flush
+  with the east edge 14 um above the south edge, the activation copies 10 um west of the
+  up buffer so that one band of rows joins the grid (J-7).
+- R24 took it to GDS: sign-off setup +66.3 ps at SS, hold +8.5 ps at FF, insertion 231.3
+  to 289.0 ps, skew 57.6 ps, SLVT 3.88%, 99.17% of flops gated, idle 2.6% and 10% density
+  73.5% of full load, no overflow and no router DRC, and sign-off's power 74.30 mW against
+  79.75 mW for release 1.2.1 and the limit of 76.0 mW. The row buffers take 256 macro
+  clock cycles per survivor against 512 (``make macro-cycles``).
+
+Release 1.5 awaits its release run (R25) on a fresh clone.
 
 Release 1.4
 -----------
@@ -315,8 +358,14 @@ grade), gives 79.7 mW at full load at 1.0 GHz and 99.5 mW for the grade.
 Open items
 ----------
 
-- The compact derivative ``vffn_compact`` (release 1.4) is in progress from run R18. Its
-  layout, sign-off and figures are pending.
+- The wide derivative's row buffer rests on its own test for the short-row, one-beat and
+  bypass cases, which the locked bench does not reach; 24 mutants of the change are
+  argued equivalent in tests/cases/wide_mutants.txt, not proved. Verilator warns
+  (MULTIDRIVEN) on the 256x128 wrapper's read register, whose two halves load from two
+  clocked blocks; the code is legal, and sign-off's bench in Verilator and the project's
+  simulator agree on it.
+- Sign-off's drc check drew 40 of the wide derivative's 198 windows in its record run, all
+  clean; no further draws were made on its layout.
 - The bench's fabric counts outstanding requests from the handshake to the row's last
   beat, which never exceeds the block's own count, so each directed cap case starts its
   token with an empty group to let earlier slots free. The spacing rule's claim that the

@@ -912,3 +912,158 @@ cells in the final layout       6,096.3 um2    6,217.6 um2
 =============================== ============== ==============
 
 The die is 514 um2 (3.4%) under the limit of 15,234 um2.
+
+Wide row-buffer derivative
+--------------------------
+
+Release 1.5 (``vffn_wide``) is the 1.0 GHz block of release 1.2.1 with its up and down
+row buffers each on one 256x128 macro in place of a pair of 256x64s, so that every access
+moves two row words and the row buffers take half the macro clock cycles. Function, cycle
+behaviour, ports, pins, pin order and outline are those of release 1.2.1 in the slot of
+release 1.1, so a chip can take it in place of release 1.2.1. It is laid out afresh from
+its own netlist on a floorplan of its own, and releases 1.1 to 1.4 stay as they are beside
+it.
+
+Its RTL is a copy of rtl/ with ``eco/row_cap.patch`` and ``wide/memory.patch`` in
+build/wide, and its bench the bench of release 1.2.1 (tb/ with ``eco/row_cap_tb.patch``),
+unchanged. Its SDC is that of the 1.0 GHz releases with ``wide/constraints.patch``, which
+names the 256x128 in place of the 256x64 in the macros' doubled derate. wide/ holds its
+design file, make include, floorplan script and committed views. ``make DERIVATIVE=wide
+TARGET`` runs any stage or own check on it, and ``signoff/vffn_wide.toml`` signs it off.
+
+Targets
+~~~~~~~
+
+The locked limits are those of release 1.1, with 6 mW for each 256x128 in the IR figure
+(the 3 mW of a 256x64 at the same power per bit) and sign-off's power at the workload at
+most 76.0 mW, 3.75 mW under release 1.2.1's 79.75 mW. The project's own targets are those
+of release 1.1: a 54% start within 1%, insertion delay at most 350 ps, skew at most 80 ps,
+SLVT at most 35%, at least 90% of flops gated, idle power at most 15% and 10% density at
+most 80% of full load. The capped-spacing goals of release 1.2.1 (1,120, 1,516 and 1,916
+cycles a group) and the fetch-latency run at 200 and 233 cycles carry over, because the
+slot life stays L + 279 cycles.
+
+Memories
+~~~~~~~~
+
+============== ================= ============ ===================================
+instance       macro             size (um)    wrapper
+============== ================= ============ ===================================
+``u_up_buf``   fakeram_256x128   16.72x84.00  ``sram_1rw_256x128``, read hold on
+``u_dn_buf``   fakeram_256x128   16.72x84.00  ``sram_1rw_256x128``, read hold off
+============== ================= ============ ===================================
+
+The other six macros are those of release 1.1. The 256x128 has its 267 signal pins on M4
+along one 84 um edge at the pitch of the 256x64, no write mask, 2.69 pJ a clock cycle and
+the 256x64's timing. The project writes its simulation model (``models/fakeram_256x128.sv``).
+Each wrapper has one macro clock gate and a 128-bit read register behind two clock gates,
+one for each half.
+
+Row buffer
+~~~~~~~~~~
+
+Word {slot, p} of a buffer holds row words 2p (bits 63:0) and 2p+1 (bits 127:64). The up
+buffer takes bits 63:0 of each row beat and the down buffer bits 127:64, as before.
+
+- Writes. An even beat waits in the merge register (64 bits per buffer) and is written
+  with its partner, so a buffer takes one write per two beats. The merge register is the
+  even half of the write skid: a partner that meets a macro read waits one cycle in the
+  skid register (64 bits, address and a short-row flag) and is written the next cycle
+  with the merge register as its low half.
+- Reads. Each engine reads one word a cycle, and only even words reach the macro. The
+  read register takes both halves two cycles after the access, and an odd word is served
+  from its high half, which holds it until the next even read of that engine.
+- Bypass. The up engine follows the write pointer, so it can ask for an even word whose
+  partner has not arrived. That word is served from the merge register into the read
+  register's low half. The high half is then loaded with the partner beat as it is taken,
+  or, when the partner comes in the bypass cycle itself, from the skid register a cycle
+  later, once the engine has its previous odd word. A gap of any length in ``row_tvalid``
+  between beats 2p and 2p+1 therefore never serves a stale half. The down engine reads
+  complete slots only and has no bypass; its wrapper is built with ``READ_HOLD = 0``.
+- Phases. In steady state writes fall on the odd beats and the engines' even reads four
+  cycles after the even beats, so they never want the same cycle. A collision puts the
+  write in the skid register, and since two even reads of one engine are never adjacent
+  the skid always empties the next cycle, as in release 1.2.1.
+- Short rows. A row that ends on an even beat writes its last word through the skid
+  register with both halves from it, because the next row's first beat can reach the
+  merge register before that write goes (the edge before the one-cycle ``row_tready``
+  drop still takes a beat). When that next beat ends a one-beat row too and a read still
+  holds the skid register, its word waits in the merge register, which the two ready
+  drops keep for three cycles, and is written with both halves from it at {slot, 0} once
+  the skid is empty. The upper half is a copy, and the engines read every word past the
+  length as zero. The ready drop after such a packet stays as the interface note
+  specifies.
+- Reset and port clear empty the merge register and the skid without a write.
+- Status still follows the beats by two cycles. The last word to be written, a one-beat
+  row's word held in the merge register, goes by the third cycle after its beat, the
+  cycle before the engines' first read of it.
+
+The engines and their timing are unchanged, and so is the slot life: the workload takes
+1,036.3 cycles a group, the capped spacings are 1,120.0, 1,516.0 and 1,916.0, and the
+fetch-latency run holds 128 cycles a survivor at L = 200 and 233. Over the workload run
+the row buffers take 256 macro clock cycles per survivor against 512 in release 1.2.1
+(128 and 256 per buffer, ``make macro-cycles``). The row buffer's own test
+(``tests/row_buffer_tb.sv``, ``make row-buffer-test``) drives gaps of one to six cycles
+between beats 2p and 2p+1 while the up engine waits, phase collisions, short rows, port
+clear and reset against a reference of the rows written.
+
+Floorplan
+~~~~~~~~~
+
+R23 judged three arrangements at placement and global route and kept B:
+
+- The two tall buffers stand flush with the north edge under the row pins, the up buffer
+  in MY at x 86.77 um and the down buffer in R0, their pin edges facing one shared channel
+  of 25 um. The channel holds both buffers' merge, skid and read registers along its edges
+  and the row buffer's input register under the up rows' pins. A channel of 13.5 um
+  overflowed by 71 tracks (A).
+- The output accumulators stand in two pairs flush with the east edge beside the result
+  pins, each pair around its 12 um channel, 14 um above the south edge, and the down
+  buffer backs onto them. Under the tall buffers only 24 um of core is left, too little
+  for the accumulators (33.6 um).
+- The activation copies stand back to back flush with the south edge, the up copy's east
+  edge 10 um west of the up buffer, with the up engine in the rows beside it and under the
+  buffers.
+- The grid keeps its structure and pitch, with 14 M5 straps over each tall buffer. Its M9
+  straps are vertical and the rails join them sideways, and with 84 um tall buffers only
+  the rows under them can carry that. The gap beside the copies and the accumulators'
+  edge margin keep one band of rows from the lanes to the east edge; without them the
+  grid split into three parts (R23).
+- The lanes keep their columns under the weight pins, the up buffer 2.4 um east of the
+  last weight pin. Pins are placed from the start file of sign-off's frozen check.
+
+Changes from release 1.1, and why: the four row buffers and their two 12 um channels
+become two tall buffers around one 25 um channel (the macros' shape); the accumulators
+move from the south edge to the east edge (the 24 um under the buffers); the activation
+copies move 12 um west (the grid's band of rows). The macro rules of release 1.1 hold
+(flush or at least 14 um from an edge, taps in every channel, channel rows 1.3 um from
+macro edges, no memory rotated by 90 degrees), and the floorplan check holds them with the
+arrangement ``wide``.
+
+Area and power
+~~~~~~~~~~~~~~
+
+The frozen outline and the check's 55% allow 5,651.2 um2 of cells at the floorplan. The
+derivative adds 129 flops over release 1.2.1 (the merge registers, a few flags and two slot registers) and
+has 5,606.8 um2 at scan-flop area, a start of 54.76%, 44.4 um2 under the budget (R22).
+
+Sign-off's power at the workload falls from 79.75 mW (release 1.2.1, R20) to 74.30 mW
+(R24), against the limit of 76.0 mW:
+
+================== =============== ============== ========
+class (mW)         release 1.2.1   derivative     change
+================== =============== ============== ========
+clock              4.05            3.92           -0.14
+sequential         8.27            8.47           +0.20
+combinational      7.43            7.47           +0.04
+macros, Liberty    36.00           30.45          -5.55
+macros, stated     24.00           24.00          0
+total              79.75           74.30          -5.44
+================== =============== ============== ========
+
+The macros' Liberty power falls by 5.5 mW with half the row buffer cycles, close to the
+plan's 5.4 mW, and the clock by 0.14 mW with two macro clock gates in place of four. The
+merge registers and flags add 0.2 mW of sequential power. The stated 24 mW are 6 mW for
+each 256x128, 2 mW for each activation copy and 2 mW for each accumulator, as the four
+256x64s at 3 mW gave in release 1.2.1. Timing closes at +66.3 ps of setup and +8.5 ps of
+hold by sign-off, with insertion 231.3 to 289.0 ps and skew 57.6 ps at SS (R24).

@@ -238,3 +238,35 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 6,217.6
      - r21_compact_drc_draws.rst
+   * - R22
+     - wide derivative, row cap RTL with the 256x128 row buffers at 1.0 ns, 33,553 cells
+     - synthesis of the first patch and of each fix; area against the budget
+     - +39.0 (synthesis timer)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 5,606.8 at the floorplan
+     - r22_wide_first_synthesis.rst
+   * - R23
+     - as R22, first patch
+     - three arrangements of the frozen outline to global route (B kept), and the grid's
+       band of rows
+     - +50.3 (global route, B)
+     - 0
+     - +6.5
+     - 0
+     - n/a
+     - 5,773.9 at placement
+     - r23_wide_floorplans.rst
+   * - R24
+     - as R22, kept patch, arrangement B, hold repaired to 7 ps in the ECO stage
+     - the row buffer test's two faults; GDS, views and own checks; sign-off of
+       ``vffn_wide`` with ``--record``
+     - +66.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,233.1
+     - r24_wide_signoff.rst

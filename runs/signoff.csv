@@ -81,3 +81,25 @@ vffn_compact,setup_slack_ns,0.06413
 vffn_compact,synth_cells,32923
 vffn_compact,timed_endpoints,34273
 vffn_compact,wire_length_um,197644
+vffn_wide,bench_capped_cycles_per_group_l0,1120
+vffn_wide,bench_capped_cycles_per_group_l100,1516
+vffn_wide,bench_capped_cycles_per_group_l200,1916
+vffn_wide,bench_capped_derived_cycles_per_group_l0,1120
+vffn_wide,bench_capped_derived_cycles_per_group_l100,1516
+vffn_wide,bench_capped_derived_cycles_per_group_l200,1916
+vffn_wide,bench_cycles_per_group,1036.3
+vffn_wide,bench_idle_from_ns,2436
+vffn_wide,bench_idle_to_ns,22436
+vffn_wide,cell_area_um2,6233.11
+vffn_wide,core_area_um2,18738.2
+vffn_wide,die_area_um2,19043.4
+vffn_wide,excepted_endpoints,784
+vffn_wide,exceptions,4
+vffn_wide,hold_slack_ns,0.008529
+vffn_wide,max_delays_ns,2.75
+vffn_wide,period_ns,1
+vffn_wide,power_mw,74.3038
+vffn_wide,setup_slack_ns,0.066261
+vffn_wide,synth_cells,33545
+vffn_wide,timed_endpoints,34771
+vffn_wide,wire_length_um,209049

@@ -1,0 +1,135 @@
+R24 Wide derivative, row buffer faults, full layout and sign-off
+================================================================
+
+Arrangement B of R23 went on from placement through the clock tree, spares, global and
+detailed route, the ECO stage on the routed database, GDS and views
+(``make DERIVATIVE=wide gds handoff check-views``, 8 threads, about five minutes from
+synthesis to GDS). The own checks and ``signoff run signoff/vffn_wide.toml`` ran on the
+result. The layout was built three times, once for each state of the memory patch.
+
+Row buffer faults
+-----------------
+
+The row buffer's own test (``tests/row_buffer_tb.sv``) was written from the plan's rules
+against the first patch, and found two faults that the locked bench's twelve runs never
+reach (design review J-5):
+
+- Short row (first patch, 3e8bd4a): the last word of a row that ends on an even beat was
+  written through the skid register with the merge register as its low half. When an
+  even read delayed that write a cycle, the next row's first beat, taken on the edge
+  before the ready drop, had already replaced the merge register. Seed 1 read word 20 of
+  a 21-word row as ``68f35fff...`` (the next row's beat 0) for ``795b444c...``. Fixed in
+  9d6f6e6: such a word takes both halves from the skid register.
+- One-beat row (9d6f6e6): a one-beat row right after such a row put a second last word
+  into the skid register while a read still held it; the row buffer's own assertion on
+  the skid load fired and the first word was never written. Fixed in e93e7ec: the second
+  word waits in the merge register, which the two ready drops keep for three cycles.
+
+The same change took out the down side's bypass, wait and late logic, which could never
+act because the down engine reads complete slots only (every mutant of it survived every
+run), and built the down wrapper with a plain read register. The test now passes 48 of 48
+seeds on e93e7ec and fails every seed tried on each earlier patch (24 on the first, 48
+on the second); its four bad inputs (no partner
+load, merge register ignored, and each fault put back) fail it; and its mutant list
+(164 kept, 24 shown equivalent with reasons) is killed, 47 of them by the test alone.
+
+Layout
+------
+
+Figures in ps at SS (setup) and FF (hold), from the stage logs of the released build
+(e93e7ec).
+
+======================== ============ ============ ================= =================
+stage                    setup WNS    hold WNS     overflow          router DRC
+======================== ============ ============ ================= =================
+placement, before repair -42.4        -14.4
+clock tree and repair    +31.2        +5.5
+global route and repair  +36.3        +6.5         0
+detailed route           +43.4        -2.3                           0
+ECO stage, hold to 7 ps  +43.4        +9.0                           0
+sign-off                 +66.3        +8.5
+======================== ============ ============ ================= =================
+
+The ECO stage added 1,160 hold buffers. Scan shift at 5.0 ns: setup +1,894.8 ps at SS,
+hold +8.5 ps at FF. The global route's map (``scripts/route_map.py``) reads a mean use of
+27.7% in the lane region and 16.9% east of it, 4,023 and 1,981 gcells over 50%.
+
+Own checks
+----------
+
+From ``make DERIVATIVE=wide`` with each target:
+
+- clock-report: insertion 231.3 to 289.0 ps and skew 57.6 ps at SS (42.7 ps at TT,
+  35.0 ps at FF), against 240.3 to 301.2 ps and 60.9 ps in release 1.1.
+- metrics: 41,283 cells, 6,233.1 um2 of cells with 71.1 um2 of taps, 58.11% of the core
+  with the macros; SLVT 3.88%; 8,108 of 8,176 flops behind a gate (99.17%), the 68 others
+  being 46 spare flops and 22 registers (the 24 of release 1.2.1 less two of the four
+  row buffer wrappers' ``read_pending``).
+- ir-estimate: 0.91% on VDD and 0.90% on VSS, with 6, 2 and 2 mW over Liberty.
+- power at TT and 1.0 GHz: full load 20.41 mW of cells and 30.78 mW of memories, idle
+  2.6% and 10% density 73.5% of the cells' full load.
+- macro-cycles: 256 row buffer macro clock cycles per survivor over the workload run,
+  against 512 for release 1.2.1 (``make macro-cycles ECO=row_cap``).
+- spare-map: 644 spare and tie cells in 46 clusters, none used.
+- scan-sim, xprop-sim, xprop-gates, engine-checks: pass.
+- check-pin-access: 576 of 576 signal nets join port and pin on the committed
+  abstract, no router violation.
+- check-floorplan: (5,606.8 + 4,654.8) / 18,738.2 = 54.76% start, arrangement ``wide``.
+- check-wide-start: the committed start is what the script writes.
+- equivalence of the synthesized, placed and routed netlists with the RTL: equivalent.
+- row-buffer-test, row-buffer-test-bad, wide-mutants: pass.
+
+Sign-off
+--------
+
+A first full run on the first patch's layout passed every check but the record (no row
+for ``vffn_wide`` yet), with 74.04 mW of power. The record run on the released build
+(``signoff run signoff/vffn_wide.toml --record``)::
+
+  PASS  frozen       3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  goals        6 of 6 items passed
+  PASS  faults       7 of 7 items passed
+  figures: synth_cells=33545 die_area_um2=19043 core_area_um2=18738
+    cell_area_um2=6233.1 wire_length_um=2.0905e+05 power_mw=74.304 period_ns=1
+    setup_slack_ns=0.066261 hold_slack_ns=0.008529
+  SIGNOFF PASS vffn_wide: 31 passed; not applicable: antenna, levels, record
+
+Sign-off's ir check reads 0.82% on VDD and 0.68% on VSS. Its drc check drew 40 of the
+die's 198 windows, all clean. The nine faults planted only at a release ran in the
+release run (R25).
+
+Power by class
+--------------
+
+``scripts/power_classes.py`` on sign-off's per-instance power at the workload (TT), for
+release 1.2.1 from its release run (R20) and for the derivative from this run, in mW:
+
+==================== =============== ============== ========
+class                release 1.2.1   derivative     change
+==================== =============== ============== ========
+clock                4.053           3.915          -0.138
+sequential           8.269           8.470          +0.201
+combinational        7.428           7.467          +0.039
+macros, Liberty      35.997          30.452         -5.545
+macros, stated       24.000          24.000         0
+total                79.748          74.304         -5.444
+==================== =============== ============== ========
+
+The classes split as internal, switching and leakage power in the script's output
+(``runs/signoff.csv`` holds the totals). The memories' Liberty power falls by 5.5 mW with
+half the row buffer cycles, close to the plan's 5.4 mW. The merge registers and flags
+add 0.2 mW of sequential power, and the clock saves 0.14 mW with two macro clock gates in
+place of four. The total is 1.7 mW under the limit of 76.0 mW, and 0.3 mW under the
+plan's estimate of 74.6 mW.
+
+What it decided
+---------------
+
+The derivative closes at 1.0 GHz in the slot of release 1.1 with the same pins, more
+setup slack than release 1.2.1 (+66.3 against +51.7 ps) and 5.4 mW less power, with its
+RTL fixed for the two faults its own test found. The release run (R25) builds it beside
+the four released configurations.
