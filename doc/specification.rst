@@ -956,8 +956,8 @@ instance       macro             size (um)    wrapper
 The other six macros are those of release 1.1. The 256x128 has its 267 signal pins on M4
 along one 84 um edge at the pitch of the 256x64, no write mask, 2.69 pJ a clock cycle and
 the 256x64's timing. The project writes its simulation model (``models/fakeram_256x128.sv``).
-Each wrapper has one macro clock gate and a 128-bit read register behind two clock gates,
-one for each half.
+Each wrapper has one macro clock gate and a 128-bit read register, which the up buffer's
+wrapper clocks through two gates, one for each half, and the down buffer's through one.
 
 Row buffer
 ~~~~~~~~~~
@@ -1044,8 +1044,9 @@ Area and power
 ~~~~~~~~~~~~~~
 
 The frozen outline and the check's 55% allow 5,651.2 um2 of cells at the floorplan. The
-derivative adds 129 flops over release 1.2.1 (the merge registers, a few flags and two slot registers) and
-has 5,606.8 um2 at scan-flop area, a start of 54.76%, 44.4 um2 under the budget (R22).
+derivative adds 135 flops over release 1.2.1 (the merge registers, flags and the one-beat
+rows' slots) and has 5,606.8 um2 at scan-flop area, a start of 54.76%, 44.4 um2 under the
+budget (R22).
 
 Sign-off's power at the workload falls from 79.75 mW (release 1.2.1, R20) to 74.30 mW
 (R24), against the limit of 76.0 mW:
