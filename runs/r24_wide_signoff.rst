@@ -119,8 +119,19 @@ macros, stated       24.000          24.000         0
 total                79.748          74.304         -5.444
 ==================== =============== ============== ========
 
-The classes split as internal, switching and leakage power in the script's output
-(``runs/signoff.csv`` holds the totals). The memories' Liberty power falls by 5.5 mW with
+Split into internal, switching and leakage power, in mW (release 1.2.1 / derivative):
+
+=============== ================= ================= =============
+class           internal          switching         leakage
+=============== ================= ================= =============
+clock           1.843 / 1.756     2.207 / 2.156     0.003 / 0.003
+sequential      7.242 / 7.256     1.005 / 1.191     0.022 / 0.023
+combinational   2.880 / 2.960     4.535 / 4.491     0.013 / 0.017
+macros, Liberty 34.600 / 29.315   0.108 / 0.106     1.289 / 1.031
+=============== ================= ================= =============
+
+The macros' internal power is their clocked energy, and their leakage falls with two
+256x128s in place of four 256x64s. The memories' Liberty power falls by 5.5 mW with
 half the row buffer cycles, close to the plan's 5.4 mW. The merge registers and flags
 add 0.2 mW of sequential power, and the clock saves 0.14 mW with two macro clock gates in
 place of four. The total is 1.7 mW under the limit of 76.0 mW, and 0.3 mW under the
