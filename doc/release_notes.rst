@@ -364,8 +364,10 @@ Open items
   (MULTIDRIVEN) on the 256x128 wrapper's read register, whose two halves load from two
   clocked blocks; the code is legal, and sign-off's bench in Verilator and the project's
   simulator agree on it.
-- Sign-off's drc check drew 40 of the wide derivative's 198 windows in its record run, all
-  clean; no further draws were made on its layout.
+- On the wide derivative's layout the default draw and seeds 2 to 7 checked 127 of the
+  198 drc windows, all clean; the 71 that no draw reached, mostly over the tall buffers,
+  the shared channel and the east accumulator column, hold 11.5% of the signal route
+  points (R26).
 - The bench's fabric counts outstanding requests from the handshake to the row's last
   beat, which never exceeds the block's own count, so each directed cap case starts its
   token with an empty group to let earlier slots free. The spacing rule's claim that the

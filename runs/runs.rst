@@ -270,3 +270,14 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 6,233.1
      - r24_wide_signoff.rst
+   * - R26
+     - as R24
+     - six further seeded draws of sign-off's drc check on the wide derivative's GDS, all
+       clean, 127 of 198 windows checked
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 6,233.1
+     - r26_wide_drc_draws.rst
