@@ -58,7 +58,14 @@ build/wide.
   79.75 mW for release 1.2.1 and the limit of 76.0 mW. The row buffers take 256 macro
   clock cycles per survivor against 512 (``make macro-cycles``).
 
-Release 1.5 awaits its release run (R25) on a fresh clone.
+Release 1.5 is commit 976d67e. ``make release`` on a fresh clone of it, with an empty
+build folder beside the locked limits, ended in SIGNOFF PASS for ``vffn``,
+``vffn-row_cap``, ``vffn_1250``, ``vffn_compact`` and ``vffn_wide`` under sign-off's
+release bars, with every own check passing (run R25, 141 minutes on 8 threads). The final
+DEF and GDS of the four released configurations are byte-identical to those of R20, and
+the wide derivative's to those of R24, the run that recorded its figures. Six further drc
+draws on its GDS were clean and reached 127 of its 198 windows (R26). Later commits add
+run records and documents and change no built file.
 
 Release 1.4
 -----------

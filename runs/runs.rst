@@ -281,3 +281,14 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 6,233.1
      - r26_wide_drc_draws.rst
+   * - R25
+     - the five configurations, release 1.5
+     - ``make release`` from a fresh clone of 976d67e: all five SIGNOFF PASS at the release
+       bars, released layouts equal to R20, the wide derivative's equal to R24, 141 minutes
+     - +66.3 (wide derivative)
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,233.1
+     - r25_release_1_5.rst
