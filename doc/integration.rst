@@ -708,11 +708,11 @@ in a smaller slot: a die of 153.144 x 96.120 um (14,720 um2, 22.7% less than rel
 1.1). It keeps the port list, the edge and layer of every signal pin and the order of the
 pins along each edge, which sign-off's frozen check of ``vffn_compact`` holds to the
 start file of release 1.0. The pin places, the outline, the supply straps and the
-abstract are its own, so a chip that changes from release 1.1 to the derivative must
+abstract are its own, so a chip that changes from release 1.1 to the compact derivative must
 move the slot and route to the new pin places, but not reorder a bus. It is laid out
 afresh from its own netlist, so every mask differs from release 1.1, and its netlist,
 parasitics, GDS, timing models and spare map are its own. The figures come from the
-derivative's record run (R19) and its release run (R20), which built the same layout.
+compact derivative's record run (R19) and its release run (R20), which built the same layout.
 
 Pins
 ~~~~
@@ -760,7 +760,7 @@ release 1.1, and the east pins 0.655 um apart.
 Supplies
 ~~~~~~~~
 
-The grid has the structure and pitch of release 1.1, so the derivative's supply pins are
+The grid has the structure and pitch of release 1.1, so the compact derivative's supply pins are
 28 M9 straps of each rail (32 in release 1.1) at the same 5.4 um pitch, each over the
 full height of the die.
 
@@ -794,12 +794,12 @@ Idle is 2.7% and 10% density 74.7% of the full-load standard-cell power. Sign-of
 power check gives 80.1 mW at full load, as for release 1.1, in 77% of the area. The
 block's own static drop, with every strap held at the supply, is 0.51% on ``VDD`` and 0.57% on ``VSS`` by
 sign-off's ir check and 0.67% on ``VDD`` and 0.72% on ``VSS`` by ``make DERIVATIVE=compact
-ir-estimate``. We allot the derivative 0.8% per rail, as for the other releases.
+ir-estimate``. We allot the compact derivative 0.8% per rail, as for the other releases.
 
 Test and spare cells
 ~~~~~~~~~~~~~~~~~~~~
 
-The derivative has its own 16 chains, stitched by location on its layout (502 to 503
+The compact derivative has its own 16 chains, stitched by location on its layout (502 to 503
 flops, 8,040 in all), and its own spare cells by the rule of release 1.1: 630 cells in 45
 clusters, all free. Of its 8,040 flops, 7,971 sit behind a clock gate (99.14%), and the
 45 spare flops and the 24 registers named in the specification (Flops on the root
@@ -808,9 +808,9 @@ clock) are on the root clock.
 Timing views
 ~~~~~~~~~~~~
 
-The models keep the form given under Timing views, with the derivative's own clock tree.
+The models keep the form given under Timing views, with the compact derivative's own clock tree.
 The tree is shorter, so a chip that balances its tree with the model of release 1.1 and
-takes the derivative must balance again.
+takes the compact derivative must balance again.
 
 .. list-table::
    :header-rows: 1
@@ -855,7 +855,7 @@ outline are those of release 1.2.1, which sign-off's frozen check of ``vffn_wide
 to the start of release 1.0, so a chip takes it in the slot of release 1.2.1 with no
 change of its routing to the block. It is laid out afresh from its own netlist, so every
 mask differs from release 1.2.1, and its netlist, parasitics, GDS, abstract, timing
-models and spare map are its own. The figures come from the derivative's record run
+models and spare map are its own. The figures come from the wide derivative's record run
 (R24) and its release run (R25), which built the same layout.
 
 Pins and abstract
@@ -863,7 +863,7 @@ Pins and abstract
 
 Every signal pin stands where release 1.2.1 has it, on the same layer, with the same
 shape, so the pin spans under Pins hold unchanged. The abstract is written by the flow of
-release 1.1 from the derivative's own layout, and ``make DERIVATIVE=wide check-pin-access``
+release 1.1 from the wide derivative's own layout, and ``make DERIVATIVE=wide check-pin-access``
 routes a wrapper die to the committed abstract: 576 of 576 signal nets join, with no
 router violation and no wire or via inside the obstruction.
 
@@ -875,7 +875,7 @@ M9 straps of each rail at 5.4 um. Each 256x128 has a macro grid of 14 M5 straps,
 256x64s had, and M8 straps over its full 84 um. The block's own static drop, with every
 strap held at the supply, is 0.82% on ``VDD`` and 0.68% on ``VSS`` by sign-off's ir check, with 6 mW for each 256x128,
 and 0.91% on ``VDD`` and 0.90% on ``VSS`` by ``make DERIVATIVE=wide ir-estimate``, which
-clocks the macros every cycle. We allot the derivative 1.0% per rail.
+clocks the macros every cycle. We allot the wide derivative 1.0% per rail.
 
 Power
 ~~~~~
@@ -912,7 +912,7 @@ about 5.4 mW in hand.
 Test and spare cells
 ~~~~~~~~~~~~~~~~~~~~
 
-The derivative has its own 16 chains, stitched by location on its layout (511 flops each,
+The wide derivative has its own 16 chains, stitched by location on its layout (511 flops each,
 8,176 in all), and its own spare cells by the rule of release 1.1: 644 cells in 46
 clusters, all free. Of its 8,176 flops, 8,108 sit behind a clock gate (99.17%). The 46
 spare flops and 22 registers are on the root clock: the 24 of release 1.2.1 (see Flops on
@@ -921,9 +921,9 @@ the root clock) less two of the four row buffer wrappers' ``read_pending``.
 Timing views
 ~~~~~~~~~~~~
 
-The models keep the form given under Timing views, with the derivative's own clock tree,
+The models keep the form given under Timing views, with the wide derivative's own clock tree,
 which is shorter than release 1.2.1's. A chip that balances its tree with the models of
-release 1.2.1 and takes the derivative must balance again.
+release 1.2.1 and takes the wide derivative must balance again.
 
 .. list-table::
    :header-rows: 1
@@ -942,7 +942,7 @@ release 1.2.1 and takes the derivative must balance again.
      - 145.3 ps (155.8 ps)
 
 The clock tree delays are the models' ``min_clock_tree_path`` and ``max_clock_tree_path``
-at their smallest input slew. The models' port timing follows the derivative's own
+at their smallest input slew. The models' port timing follows the wide derivative's own
 paths, so the chip's timing against the block is run again with them.
 
 Views

@@ -37,8 +37,8 @@ build/wide.
   or own check on it.
 - The flow's memory list, strap counts and IR figures became settings with the released
   lists as defaults (J-2); the four released layouts still hash as in R20. The floorplan
-  check takes a named macro arrangement. Sign-off's frozen check reads a start of the
-  derivative's own, written from the release 1.0 start by ``make wide-start`` (J-3).
+  check takes a named macro arrangement. Sign-off's frozen check reads a start of
+  ``vffn_wide``'s own, written from the release 1.0 start by ``make wide-start`` (J-3).
 - The row buffer merges two beats into one 128-bit write, serves an even word whose
   partner has not arrived from the merge register, and keeps odd words in the read
   register's high half, loaded from the partner beat after a bypass (J-1). 135 flops are
@@ -82,7 +82,7 @@ routing, the ECO stage on the routed database, GDS and views.
   and the committed views. The RTL is a copy of rtl/ with ``eco/row_cap.patch`` and the
   bench a copy of tb/ with ``eco/row_cap_tb.patch``, unchanged. ``make DERIVATIVE=compact
   TARGET`` runs any stage or own check on it.
-- The starting utilization is 70.38% by the derivative's own netlist, which its floorplan
+- The starting utilization is 70.38% by the compact derivative's own netlist, which its floorplan
   check holds to 70.3% within 1%. It differs from the statement of work's 54% by design,
   since the same cells and memories cannot start under 68% in a die under the limit, and
   the three released configurations keep 54%. The floorplan script became a make
@@ -110,9 +110,9 @@ Release 1.4 is commit 6e247df. ``make release`` on a fresh clone of it, with an 
 build folder beside the locked limits, ended in SIGNOFF PASS for ``vffn``,
 ``vffn-row_cap``, ``vffn_1250`` and ``vffn_compact`` under sign-off's release bars, with
 every own check passing (run R20, 108 minutes on 8 threads). The final DEF and GDS of the
-three released configurations are byte-identical to those of R16, and the derivative's
+three released configurations are byte-identical to those of R16, and the compact derivative's
 to those of R19, the run that recorded its figures. Seven further drc draws on the
-derivative's GDS were clean and reached 108 of its 160 windows (R21). Later commits add
+compact derivative's GDS were clean and reached 108 of its 160 windows (R21). Later commits add
 run records and documents and change no built file.
 
 Release 1.3
