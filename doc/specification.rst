@@ -959,6 +959,22 @@ the 256x64's timing. The project writes its simulation model (``models/fakeram_2
 Each wrapper has one macro clock gate and a 128-bit read register, which the up buffer's
 wrapper clocks through two gates, one for each half, and the down buffer's through one.
 
+The up buffer's read register is written as two clocked blocks, one for each 64-bit half,
+each on a gated clock of its own whose enable is a read two cycles back or that half's
+hold load. The halves load at different times: in a bypass the low half takes the merge
+register while the high half still holds the engine's previous odd word, and the high
+half takes the partner beat a cycle or more later. With one gate for each half, a half
+that is not loaded keeps its value with its clock stopped, and needs no recirculating
+multiplexer on its 64 flops. A gated clock drives one always block, so the two halves
+stand in two blocks that write disjoint bits of one vector: each bit has one driver.
+The bench's simulator still warns MULTIDRIVEN on the vector, since two blocks on two
+clocks write it; the code is legal and was left so, with no RTL change. Synthesis builds
+two 64-flop registers, each behind its own gate. The synthesized, placed and routed
+netlists are proved equivalent to this RTL (R24, R25); sign-off's bench on the RTL, its
+gate-level runs on the synthesized and final netlists and the row buffer's own test in the project's
+simulator, which drives the bypass with gaps between the partner beats, all pass on it
+(R24, R25). The down buffer's wrapper has one block on one gate and no warning.
+
 Row buffer
 ~~~~~~~~~~
 
