@@ -65,7 +65,9 @@ release bars, with every own check passing (run R25, 141 minutes on 8 threads). 
 DEF and GDS of the four released configurations are byte-identical to those of R20, and
 the wide derivative's to those of R24, the run that recorded its figures. Six further drc
 draws on its GDS were clean and reached 127 of its 198 windows (R26). Later commits add
-run records and documents and change no built file.
+run records, documents (the wide derivative's worst paths at sign-off in R24, checked
+again from a fresh rebuild in R27) and a reader of sign-off's per-endpoint slack table
+(``scripts/slack_by_unit.py``) with its CI step, and change no built file.
 
 Release 1.4
 -----------

@@ -137,6 +137,78 @@ add 0.2 mW of sequential power, and the clock saves 0.14 mW with two macro clock
 place of four. The total is 1.7 mW under the limit of 76.0 mW, and 0.3 mW under the
 plan's estimate of 74.6 mW.
 
+Worst paths at sign-off
+-----------------------
+
+The worst paths of sign-off's slack check on the released layout (DEF 9333df2e, GDS
+958bd37a), from the record run's report (build/wide/so_rec2/timing, commit dcaa1b3).
+The release run (R25, commit 976d67e) printed the same four reports byte for byte, and
+so did a slack-only run on the layout rebuilt from a fresh clone of ef8d85d (R27). Slack
+in ps; ``func`` at 1.0 ns, ``shift`` at 5.0 ns:
+
+======== ========== ======================================== ========================================== =========
+mode     check      start                                    end                                        slack
+======== ========== ======================================== ========================================== =========
+func     setup, SS  ``u_gate_engine.group_threshold[0]``     ``u_survivor_select.mask[16]``             +66.3
+func     hold, FF   ``u_down_engine.write_data[180]`` (QN)   ``u_down_engine.write_data[178]`` (SI)     +8.5
+shift    setup, SS  ``rst_n`` (2.5 ns max delay)             ``u_gate_engine.group_count[5]``           +1,894.8
+shift    hold, FF   ``u_down_engine.write_data[180]`` (QN)   ``u_down_engine.write_data[178]`` (SI)     +8.5
+======== ========== ======================================== ========================================== =========
+
+The worst setup path at SS, shortened (timing/func/SS/setup.rpt, times in ns)::
+
+  Startpoint: u_gate_engine.group_threshold[0]$_DFFE_PP_
+  Endpoint: u_survivor_select.mask[16]$_SDFFE_PP0P_
+    0.2534 ^ u_gate_engine.group_threshold[0]$_DFFE_PP_/CLK (SDFHx2_ASAP7_75t_L)
+    0.3580 v u_gate_engine.group_threshold[0]$_DFFE_PP_/QN (SDFHx2_ASAP7_75t_L)
+    0.4747 ^ rebuffer1426/Y (BUFx3_ASAP7_75t_L)
+    ...      15 OA/AO cells of lane 16's compare, 0.0248 to 0.0515 each
+    1.0720 v u_gate_engine._17441_/Y (NOR2x1_ASAP7_75t_L)
+    1.1000 v u_survivor_select._3061_/Y (AO32x1_ASAP7_75t_SL)
+    1.1322 v hold6489/Y (HB1xp67_ASAP7_75t_R)
+    1.1323   data arrival time
+    1.2386 ^ u_survivor_select.mask[16]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_L)
+    1.1985   data required time
+    0.0663   slack (MET)
+
+What bounds each, with the worst endpoint of each unit from sign-off's per-endpoint
+table (``python3 scripts/slack_by_unit.py build/wide/so_rec2/timing/MODE/CORNER/sta.tsv
+max|min``):
+
+- Setup, ``func``: the gate lanes' threshold compare. The group threshold register drives
+  the compares of all 32 lanes through an inverter and two buffers (117 ps from its output
+  to the last), lane 16's 32-bit ``accumulator > threshold`` takes 584 ps in a ripple of
+  15 OA/AO cells, and
+  survivor select loads the result into its mask behind a 32 ps hold buffer. The launch
+  flop is clocked 14.8 ps after the capture flop. It is not the lane product path that
+  bounds releases 1.1 and 1.2.1 (R09: a gate lane's product register from the gate
+  engine's mode register, +51.7 ps in both their reports of R25): that path reads
+  +77.4 ps here (``g_lane[31].u_lane.product[14]``), behind the up engine's pair sum
+  (+71.0 ps) and the down engine's partial sum (+71.5 ps). Release 1.2.1 had the same
+  compare second at +55.1 ps. No path of the new row buffer comes near: its worst are
+  +144.9 ps at the up buffer's write data pin (``u_up_buf.u_macro/wd_in[119]``, from the
+  up engine's read word register ``up_rd_word[2]``) and +150.2 ps on its own registers
+  (``u_row_buffer.queue_count[2]``, from the up engine's ``pass_slot[0]``), against
+  +234.6 ps at the up buffers' write data pins and +182.1 ps on the row buffer's
+  registers in release 1.2.1. The up buffer's write data path loses about 90 ps with the
+  new write scheme and keeps over twice the block's worst margin.
+- Setup, ``shift``: the reset's 2.5 ns max delay in test mode, where the synchronizer is
+  bypassed and the tester drives the reset: ``rst_n`` through the synchronizer's bypass,
+  three slew buffers and the counter's reset logic to the gate engine's group counter,
+  581 ps long. The worst clocked shift path is a chain's last flop to its port, ``u_up_engine.up_rd_word[2]`` to ``scan_out[13]``,
+  +2,662.2 ps against the 2.0 ns output delay.
+- Hold, both modes: sign-off times the flops' scan inputs in ``func`` as well, so the
+  worst hold paths at FF are the same in both. The worst is a scan stitch, QN straight
+  to SI with no cell between, of two bits of the down engine's write data register, on
+  two leaves of the down engine's sum clock gate; the capture clock arrives 22.8 ps after
+  the launch clock (166.5 against 143.7 ps). The worst hold of every unit is such a
+  stitch, at +8.5 to +11.0 ps over the 18 units, held by the ECO stage's 7 ps target.
+  Away from the scan inputs the worst are +10.4 ps on a functional D pin (``u_token_ctrl.word[51]`` from
+  ``next_word[51]``), +15.0 ps in the row buffer (``dn_skid_data[42]`` from
+  ``in_data[106]``) and +17.0 ps on a macro pin (``u_out_acc2.u_macro/waddr_in[0]``
+  from the down engine's write address). The macros' input pins are not among the
+  worst: their worst is 8.5 ps above the block's.
+
 What it decided
 ---------------
 

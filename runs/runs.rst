@@ -292,3 +292,15 @@ recorded sign-off figures and is written by ``signoff run --record``.
      - 0
      - 6,233.1
      - r25_release_1_5.rst
+   * - R27
+     - as R24
+     - fresh clone of ef8d85d, ``make DERIVATIVE=wide gds`` and ``signoff run
+       signoff/vffn_wide.toml --only slack``: the released DEF and GDS again, and timing
+       reports equal to R24's and R25's byte for byte
+     - +66.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 6,233.1
+     - r27_wide_slack_rebuild.rst
