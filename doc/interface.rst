@@ -16,7 +16,12 @@ in time (see Row requests).
 All ports are synchronous to the rising edge of ``clk`` except ``rst_n``. Every stream is
 AXI4-Stream: a beat transfers on a rising edge at which ``tvalid`` and ``tready`` are both
 high, and a sender keeps ``tvalid`` and its data stable until then. ``req_valid`` and
-``req_ready`` follow the same rule. The block may lower a ``tready`` at any time.
+``req_ready`` follow the same rule. The block may lower a ``tready`` at any time. It holds
+``wgt_tready`` low at the end of a group while the previous group's survivors wait for room
+in its 32-entry survivor queue, and ``act_tready`` low in the next token's activation packet
+until the current token reaches its last group. The memory fabric must therefore take
+requests and return rows, and the vector unit must take results, whether or not one of its
+own weight or activation beats is waiting.
 
 Ports
 -----
@@ -168,7 +173,7 @@ when requests are raised, never a result or the order of requests.
 
 With fewer requests outstanding than the limit (four, or two under ``row_cap``) and an
 empty survivor queue, ``req_valid`` rises at most 8 cycles after the handshake of the last
-weight beat of a group that has a survivor.
+weight beat of a group of 1,024 beats that has a survivor.
 
 A request is raised no sooner than the second edge after the previous one is taken.
 Number the rising edges after a request handshake from 1:
@@ -181,8 +186,8 @@ Number the rising edges after a request handshake from 1:
   the next survivor is always in the queue by then, because the block finds the survivors
   of a group one a cycle.
 - Otherwise the request rises on a later edge, once both hold. The first request of a
-  later token never rises on edge 2, because the block passes the end of the current
-  token to its sparse side first.
+  later token rises on edge 4 at the earliest, because the block passes the end of the
+  current token to its sparse side first.
 
 This is the same two-edge step as that of a ``row_cap`` change. With a configuration beat
 taken on edge C, a request taken on edge C-1 can be followed on edge C+1, still under the
@@ -214,10 +219,10 @@ L beats discarded in a row                          those L beats stand for the 
 
 A flagged token is computed with the zero data stated above and returned with
 ``res_tuser`` high on all 512 beats. A token is flagged when its activation packet, any of
-its weight groups or any of its survivors' rows is malformed. Row beats that arrive with no
-request outstanding are discarded and flag nothing. The block keeps ``row_tready`` high while
-it discards, so stray beats never stall the fabric. These rules keep a single framing
-error from shifting any later packet.
+its weight groups or any of its survivors' rows is malformed. Row beats that arrive while no
+requested row is still awaited are discarded and flag nothing. The block keeps
+``row_tready`` high while it discards, so stray beats never stall the fabric. These rules
+keep a single framing error from shifting any later packet.
 
 Two errors close together are not recovered. A missing last flag followed by a short
 packet discards the short packet whole: on the activation stream that token is lost, and

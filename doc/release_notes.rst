@@ -66,8 +66,9 @@ DEF and GDS of the four released configurations are byte-identical to those of R
 the wide derivative's to those of R24, the run that recorded its figures. Six further drc
 draws on its GDS were clean and reached 127 of its 198 windows (R26). Later commits add
 run records, documents (the wide derivative's worst paths at sign-off in R24, checked
-again from a fresh rebuild in R27) and a reader of sign-off's per-endpoint slack table
-(``scripts/slack_by_unit.py``) with its CI step, and change no built file.
+again from a fresh rebuild in R27, and the interface note's rule between streams) and a
+reader of sign-off's per-endpoint slack table (``scripts/slack_by_unit.py``) with its CI
+step, and change no built file.
 
 Release 1.4
 -----------
@@ -381,9 +382,9 @@ Open items
   beat, which never exceeds the block's own count, so each directed cap case starts its
   token with an empty group to let earlier slots free. The spacing rule's claim that the
   sparse side's descriptor queue never fills is argued from the up-copy interlock (at most
-  5 of 8 entries were seen), not proved, and the earliest edge of a new token's first
-  request is not stated. The capped token named ``l0`` runs at a fetch latency of 1,
-  because the bench's fabric answers one edge after the handshake at the earliest.
+  5 of 8 entries were seen), not proved. The capped token named ``l0`` runs at a fetch
+  latency of 1, because the bench's fabric answers one edge after the handshake at the
+  earliest.
 - The four-slot full rate up to 233 cycles of fetch latency rests on the derivation and
   on a sweep outside the bench. No committed run reaches that latency with four slots;
   the workload run uses 20 to 150 cycles.

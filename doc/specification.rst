@@ -205,10 +205,12 @@ that pass's last accumulator write, because only the buffer slot is freed.
 Row framing in the row buffer follows the interface note with these details. A short row
 is recorded as its length, and the engines read the words past it as zero instead of the
 buffer writing zeros, so the up pass of a short row ends at its length. Beats that arrive
-with no request outstanding are dropped one by one and do not advance the framing, and a
-run of 128 discarded beats becomes a zero row only while a request is outstanding. After a
-packet that ends on an even beat, ``row_tready`` drops for one cycle so that buffer writes
-and engine reads stay in opposite phases; full packets never need this.
+while no requested row is still awaited are dropped one by one and do not advance the
+framing, except while it discards after a missing last flag, where they count as discarded
+beats, and a run of 128 discarded beats becomes a zero row only while a requested row is
+still awaited. After a packet that ends on an even beat, ``row_tready`` drops for one cycle
+so that buffer writes and engine reads stay in opposite phases; full packets never need
+this.
 
 Memories
 --------
@@ -377,10 +379,10 @@ cycle. The derivation of the remaining costs:
   384 cycles after the drain starts. When the drain starts behind the write pointer of the
   last pass, the down engine waits about 256 cycles at each token boundary, otherwise up
   to about 384.
-- At 25% density the down engine is busy in every other cycle of the token, so this wait
-  is lost. A token of 1,024 neurons (32 groups) therefore takes 32 x 1,024 + 256 to 384
-  cycles, or 1,032 to 1,036 cycles a group. The limit on the bench's figure is 1,040.
-  Longer tokens lose less per group.
+- At 8 survivors in every group (25% density) the down engine is busy in every cycle of
+  the token, so this wait is lost. A token of 1,024 neurons (32 groups) therefore takes
+  32 x 1,024 + 256 to 384 cycles, or 1,032 to 1,036 cycles a group. The limit on the
+  bench's figure is 1,040. Longer tokens lose less per group.
 - The up-copy refresh of 128 words runs in the cycles that the gate engine leaves free
   (it reads the gate copy once every 8 cycles), so it takes about 150 cycles and falls
   inside the drain wait.
